@@ -30,8 +30,8 @@ source $constraints_dir/ring_port.sdc
 # SCAN PORTS
 # Nothing outside reads the chain outputs in this mode. They get the tester's 30% share of the
 # core period, as in shift.
-set_output_delay -clock $core_clock -max 300 [get_ports {scan_out[*]}]
-set_output_delay -clock $core_clock -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival $core_clock] -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports {scan_out[*]}]
 
 # CROSSINGS
 source $constraints_dir/crossings.sdc

@@ -25,10 +25,10 @@ source $constraints_dir/scan_ports.sdc
 # tester's 30% of the scan period on each side, as the scan ports are.
 set functional_inputs [get_ports {sym_data[*] sym_valid sym_first sym_last dci_ready ring_in[*]}]
 set functional_outputs [get_ports {sym_ready dci_data[*] dci_valid sleep_req sleep_wake ring_out[*]}]
-set_input_delay -clock scan -max 3000 $functional_inputs
-set_input_delay -clock scan -min 0 $functional_inputs
-set_output_delay -clock scan -max 3000 $functional_outputs
-set_output_delay -clock scan -min 0 $functional_outputs
+set_input_delay {*}[at_mean_arrival scan] -max 3000 $functional_inputs
+set_input_delay {*}[at_mean_arrival scan] -min 0 $functional_inputs
+set_output_delay {*}[at_mean_arrival scan] -max 3000 $functional_outputs
+set_output_delay {*}[at_mean_arrival scan] -min 0 $functional_outputs
 
 # CROSSINGS
 source $constraints_dir/switch_crossings.sdc

@@ -285,9 +285,11 @@ In ``func_a`` the case analysis sets the ``B2`` pins of both gates to 0, and in 
 ``A2`` pins, because the idle source's enable is low once a switch has settled. In ``shift`` the
 AND gates hold both pins at 0 and ``C2`` is 1.
 
-The flops of ``clock_reset`` stay out of the scan chains. They are the enable chains, the
-switches' hold and acknowledge registers, the reset synchronizers and the reset-state
-synchronizers, and a chain must not end on a synchronizer's first stage.
+The enable chains (falling-edge flops on the source clocks) and the reset synchronizers (flops
+with an asynchronous reset) stay out of the scan chains. The switches' hold and acknowledge
+registers and the reset-state synchronizers run on their domain's clock and are scan flops like
+the rest of the domain. A chain must not end on a synchronizer's first stage, and the
+floorplan check fails a chain that does.
 
 Instance names
 ~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
 TOP_LAYER = 7
 SCAN_CHAINS = 16
+SLVT_SHARE = 0.28
 TAPPED_ROW = 14.0
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER_AREA = 0.0875
@@ -269,6 +270,23 @@ def check_pins(faults, design):
             faults.append(f"pin {name}: on {layer}")
 
 
+def check_threshold_share(faults, design, limit):
+    cells = 0
+    fast = 0
+    for master, _ in design["components"].values():
+        if master in ROLES or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+            continue
+        cells += 1
+        if master.endswith("_ASAP7_75t_SL"):
+            fast += 1
+    if not cells:
+        faults.append("threshold mix: no cells")
+        return
+    print(f"threshold mix: {fast} of {cells} cells SLVT, {100 * fast / cells:.1f}%")
+    if fast / cells > limit:
+        faults.append(f"threshold mix: SLVT is {100 * fast / cells:.1f}% of the cells, over {100 * limit:.0f}%")
+
+
 def check_layers(faults, design):
     for layer in design["special_layers"] | design["wire_layers"]:
         if layer_number(layer) > TOP_LAYER:
@@ -371,6 +389,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="design right after the scan swap")
     parser.add_argument("--legal", action="store_true", help="the design's cells are legally placed")
     parser.add_argument("--root", default=".")
+    parser.add_argument("--slvt-share", type=float, default=SLVT_SHARE, help="largest SLVT share of the cells")
     options = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -383,6 +402,7 @@ def main():
     check_macros(faults, design, sizes, pin_edge, inputs, halo, options.legal)
     check_pins(faults, design)
     check_layers(faults, design)
+    check_threshold_share(faults, design, options.slvt_share)
     check_chains(faults, design)
     for fault in faults:
         print(f"FAIL {fault}")

@@ -1,18 +1,31 @@
 # MODES
-# Every mode is read into one session, each with a scene at the slow corner. A query in the
-# constraints that finds nothing for any of its patterns is recorded, and stops the stage.
+# Every mode is read into one session, with a scene for each corner. With one corner a scene
+# takes its mode's name, else MODE_CORNER. The scenes come before the constraints, whose port
+# budgets count from the mean clock arrival in each scene once the tree is built. A query in the constraints that finds
+# nothing for any of its patterns is recorded, and stops the stage.
 set mode_names {func_a func_b shift}
+set scene_names {}
 set unmatched_queries {}
 
-proc read_modes {} {
-  global mode_names unmatched_queries
+proc read_modes {{corners SS} {tree_built 0}} {
+  global mode_names scene_names unmatched_queries
+  set ::clock_tree_built $tree_built
   foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query constraint_$query
     proc $query {args} "constraint_query $query \$args"
   }
+  set scene_names {}
   foreach mode $mode_names {
+    set_mode $mode
+    foreach corner $corners {
+      set scene [expr {[llength $corners] == 1 ? $mode : "${mode}_$corner"}]
+      define_scene $scene -mode $mode -liberty [kit_libraries $corner]
+      lappend scene_names $scene
+    }
     read_sdc -mode $mode constraints/$mode.sdc
-    define_scene $mode -mode $mode -liberty [kit_libraries SS]
+    if {$tree_built} {
+      set_propagated_clock [all_clocks]
+    }
   }
   foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query {}
@@ -31,6 +44,9 @@ proc constraint_query {query words} {
   set found [constraint_$query {*}$words]
   set patterns [lindex $words end]
   set options [lrange $words 0 end-1]
+  if {"-filter" in $options || "-of_objects" in $options} {
+    return $found
+  }
   if {[string index $patterns 0] ne "-" && ![string match {*_Pin*} $patterns] && ![string match {*_Net*} $patterns]} {
     foreach pattern $patterns {
       if {![llength [constraint_$query -quiet {*}$options $pattern]]} {
@@ -141,28 +157,34 @@ proc slacks_of {file_name} {
 }
 
 proc report_modes {report_dir} {
-  global mode_names
+  global scene_names
   set summary [open $report_dir/timing.txt w]
-  foreach mode $mode_names {
-    report_checks -scenes $mode -path_delay max -format end -group_path_count 1 > $report_dir/groups_$mode.txt
-    report_checks -scenes $mode -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 > $report_dir/endpoints_$mode.txt
-    set worst [tcl::mathfunc::min {*}[slacks_of $report_dir/groups_$mode.txt]]
-    set failing [slacks_of $report_dir/endpoints_$mode.txt]
+  foreach scene $scene_names {
+    report_checks -scenes $scene -path_delay max -format end -group_path_count 1 > $report_dir/groups_$scene.txt
+    report_checks -scenes $scene -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 > $report_dir/endpoints_$scene.txt
+    set worst [tcl::mathfunc::min {*}[slacks_of $report_dir/groups_$scene.txt]]
+    set failing [slacks_of $report_dir/endpoints_$scene.txt]
     set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
-    puts $summary [format "%s setup_worst_ps %.1f setup_tns_ps %.1f failing_endpoints %d" $mode $worst $total [llength $failing]]
-    report_checks -scenes $mode -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $report_dir/paths_$mode.txt
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 1 > $report_dir/hold_groups_$scene.txt
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 > $report_dir/hold_endpoints_$scene.txt
+    set hold_worst [tcl::mathfunc::min {*}[slacks_of $report_dir/hold_groups_$scene.txt]]
+    set hold_failing [slacks_of $report_dir/hold_endpoints_$scene.txt]
+    puts $summary [format "%s setup_worst_ps %.1f setup_tns_ps %.1f failing_endpoints %d hold_worst_ps %.1f hold_failing_endpoints %d" \
+      $scene $worst $total [llength $failing] $hold_worst [llength $hold_failing]]
+    report_checks -scenes $scene -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $report_dir/paths_$scene.txt
   }
   close $summary
+  puts [exec cat $report_dir/timing.txt]
 }
 
 # THRESHOLD MIX
-# SLVT stays at 28% of the cells at most. Taps and macros are not counted.
+# SLVT stays at 28% of the cells at most. Taps, fillers, decaps and macros are not counted.
 proc check_threshold_share {} {
   set cells 0
   set fast 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
     incr cells
@@ -175,4 +197,30 @@ proc check_threshold_share {} {
   if {$share > 0.28} {
     error "SLVT is [format %.1f [expr {100 * $share}]]% of the cells, over 28%"
   }
+}
+
+# Libraries of several corners, each file once, since the macros have one view for all
+proc read_corner_libraries {corners} {
+  set seen {}
+  foreach corner $corners {
+    foreach library [kit_libraries $corner] {
+      if {$library ni $seen} {
+        read_liberty $library
+        lappend seen $library
+      }
+    }
+  }
+}
+
+# Overflow markers in the global router's congestion report; no report means no congestion
+proc global_route_overflow {report} {
+  if {![file exists $report]} {
+    puts "global route: no congestion report, no overflow"
+    return 0
+  }
+  set file [open $report]
+  set markers [regexp -all -- {violation type:} [read $file]]
+  close $file
+  puts "global route: $markers overflow markers"
+  return $markers
 }
