@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/gate_sims.mk
 
 DESIGN_TOP := pdcch
 THREADS ?= 8
@@ -18,7 +19,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -109,6 +110,100 @@ global_place: $(PLACE_DIR)/4_global_place.odb
 scan_stitch: $(PLACE_DIR)/5_scan_stitch.odb
 place: $(PLACE_DIR)/6_place.odb
 
+# CLOCK TREE AND ROUTING
+# The same pattern as placement, one checkpoint a stage. The router's own commands that a stage
+# uses stand in tools/hooks, which every stage's sum takes in.
+ROUTE_DIR := build/route
+HANDOFF_DIR := build/handoff
+GDS_DIR := build/gds
+ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_TOP).def
+ROUTE_SCRIPTS := flow/kit.tcl flow/checks.tcl flow/hooks.tcl $(sort $(wildcard tools/hooks/*.tcl))
+
+define layout_stage
+$(ROUTE_DIR)/$(1).sum: $(2) FORCE
+	$$(call record_sum,$(2) flow/$(3) $$(ROUTE_SCRIPTS) $$(CONSTRAINTS),threads=$$(THREADS))
+$(ROUTE_DIR)/$(1).odb: $(ROUTE_DIR)/$(1).sum
+	rm -rf $(ROUTE_DIR)/$(1) && mkdir -p $(ROUTE_DIR)/$(1) $(HANDOFF_DIR)
+	env INPUT_DB=$(2) STAGE_DB=$$@ STAGE_REPORTS=$(ROUTE_DIR)/$(1) STAGE_DEF=$(ROUTED_DEF) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $$(call run_layout,flow/$(3),$(ROUTE_DIR)/$(1).log)
+endef
+
+$(eval $(call layout_stage,7_clock_tree,$(PLACE_DIR)/6_place.odb,clock_tree.tcl))
+$(eval $(call layout_stage,8_clock_repair,$(ROUTE_DIR)/7_clock_tree.odb,clock_repair.tcl))
+$(eval $(call layout_stage,9_global_route,$(ROUTE_DIR)/8_clock_repair.odb,global_route.tcl))
+$(eval $(call layout_stage,10_detail_route,$(ROUTE_DIR)/9_global_route.odb,detail_route.tcl))
+$(eval $(call layout_stage,11_eco,$(ROUTE_DIR)/10_detail_route.odb,eco.tcl))
+$(eval $(call layout_stage,12_finish,$(ROUTE_DIR)/11_eco.odb,finish.tcl))
+$(ROUTED_DEF): $(ROUTE_DIR)/12_finish.odb
+
+clock_tree: $(ROUTE_DIR)/7_clock_tree.odb
+clock_repair: $(ROUTE_DIR)/8_clock_repair.odb
+global_route: $(ROUTE_DIR)/9_global_route.odb
+detail_route: $(ROUTE_DIR)/10_detail_route.odb
+eco: $(ROUTE_DIR)/11_eco.odb
+finish: $(ROUTE_DIR)/12_finish.odb
+
+# GDS
+# The routed DEF and the cells' own layouts. The SRAM macros have no drawn layout in the kit and
+# keep their LEF outline and pins.
+GDS := $(GDS_DIR)/$(DESIGN_TOP).gds
+GDS_LEFS := $(shell echo 'source flow/kit.tcl; puts [kit_lefs]' | tclsh)
+GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(GDS): $(ROUTED_DEF) flow/gds_merge.py
+	mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ROUTED_DEF) --top $(DESIGN_TOP) --output $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allow-empty 'fake.*' \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS))
+
+gds: $(GDS)
+
+# CLOCK REPORT
+# Insertion delay and skew of one layout per mode and corner, in one session a corner. Both
+# corners run even if the first fails, and the target fails if either did. By default it reads
+# the finished layout with its extracted parasitics; CLOCK_DB and the SPEF variables point it
+# at an earlier stage, which is then timed on estimates.
+CLOCK_DB ?= $(ROUTE_DIR)/12_finish.odb
+CLOCK_SPEF_SS ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+CLOCK_SPEF_FF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+CLOCK_REPORT_DIR ?= $(ROUTE_DIR)/clock_report
+
+clock_report: $(CLOCK_DB)
+	rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
+	status=0; \
+	( env INPUT_DB=$(CLOCK_DB) INPUT_SPEF=$(CLOCK_SPEF_SS) CLOCK_CORNER=SS REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	  $(call run_layout,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/SS.log) ) || status=1; \
+	( env INPUT_DB=$(CLOCK_DB) INPUT_SPEF=$(CLOCK_SPEF_FF) CLOCK_CORNER=FF REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	  $(call run_layout,flow/clock_report.tcl,$(CLOCK_REPORT_DIR)/FF.log) ) || status=1; \
+	python3 flow/clock_report.py --database $(notdir $(CLOCK_DB)) --output $(CLOCK_REPORT_DIR)/clock_report.rst \
+	  $(CLOCK_REPORT_DIR)/clock_SS.tsv $(CLOCK_REPORT_DIR)/clock_FF.tsv || status=1; \
+	exit $$status
+
+# GATE-LEVEL SIMULATIONS
+# Both run on the routed netlist unless NETLIST names another. The router keeps the chains of
+# the stitch, so the scan shift takes their lengths from the stitch report.
+NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+CHAINS ?= $(PLACE_DIR)/5_scan_stitch/scan_chains.txt
+GATE_DIR := build/gate
+GATE_SEED ?= 1
+
+scan_shift_sim:
+	python3 tests/gate/prepare.py --netlist $(NETLIST) --chains $(CHAINS) --folder $(GATE_DIR)/scan_shift
+	$(call run_gate_sim,$(GATE_DIR)/scan_shift,scan_shift_tb,tests/gate/scan_shift_tb.sv,,run)
+	python3 tests/gate/check_log.py scan_shift $(GATE_DIR)/scan_shift/run.log --chains $(CHAINS)
+
+reset_sim:
+	python3 tests/gate/prepare.py --netlist $(NETLIST) --switches --folder $(GATE_DIR)/reset
+	$(call run_gate_sim,$(GATE_DIR)/reset,reset_tb,tests/gate/source_clock.sv tests/gate/reset_tb.sv,+mode=a +seed=$(GATE_SEED),mode_a)
+	$(call run_gate_sim,$(GATE_DIR)/reset,reset_tb,tests/gate/source_clock.sv tests/gate/reset_tb.sv,+mode=b +seed=$(GATE_SEED),mode_b)
+	python3 tests/gate/check_log.py reset $(GATE_DIR)/reset/mode_a.log $(GATE_DIR)/reset/mode_b.log
+
+# Netlist of the stitched placement, for both simulations before the layout is routed
+gate_netlist:
+	test -f $(PLACE_DIR)/5_scan_stitch.odb
+	mkdir -p $(GATE_DIR)/stitched
+	$(call write_layout_netlist,$(PLACE_DIR)/5_scan_stitch.odb,$(GATE_DIR)/stitched/pdcch.v)
+
 # CHECKS
 # The floorplan and scan targets, on the stitched design in CI and on the placed one after it
 check_floorplan: $(STITCHED_DEF) $(PLACE_DIR)/3_scan_swap.def
@@ -137,6 +232,18 @@ equivalence: $(EQUIV_DIR)/layout.pass
 early: $(STITCHED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(STITCHED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
+# Between layouts, the routed design's slack and electrical checks alone
+slack: $(ROUTED_DEF) $(GDS)
+	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_CORES) --out build/signoff/slack
+
+# The whole run on the routed design, then the project's own checks. Each runs even if an
+# earlier one fails, and the target fails if any did.
+signoff: $(ROUTED_DEF) $(GDS)
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
+
 bench:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 
@@ -150,7 +257,7 @@ model_tests:
 ci: model_tests bench check_floorplan equivalence early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(ROUTE_DIR) $(HANDOFF_DIR) $(GDS_DIR)
 
 # PICTURE
 # The layout picture of the README, from the placed design
