@@ -19,7 +19,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,6 +204,13 @@ gate_netlist:
 	mkdir -p $(GATE_DIR)/stitched
 	$(call write_layout_netlist,$(PLACE_DIR)/5_scan_stitch.odb,$(GATE_DIR)/stitched/pdcch.v)
 
+# The project's own checks on the routed design: insertion and skew, the scan shift through
+# every chain, the four-state reset, and the floorplan, scan and threshold targets
+own_checks: clock_report scan_shift_sim reset_sim layout_check
+
+layout_check: $(ROUTED_DEF) $(PLACE_DIR)/3_scan_swap.def
+	python3 flow/check_floorplan.py --def $(ROUTED_DEF) --floorplan-def $(PLACE_DIR)/3_scan_swap.def --legal
+
 # CHECKS
 # The floorplan and scan targets, on the stitched design in CI and on the placed one after it
 check_floorplan: $(STITCHED_DEF) $(PLACE_DIR)/3_scan_swap.def
@@ -241,7 +248,7 @@ slack: $(ROUTED_DEF) $(GDS)
 signoff: $(ROUTED_DEF) $(GDS)
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
-	$(MAKE) own_checks || status=1; \
+	$(MAKE) -k own_checks || status=1; \
 	exit $$status
 
 bench:

@@ -21,7 +21,8 @@ write_spef $views/pdcch.spef
 read_spef $views/pdcch.spef
 
 # HAND-OFF VIEWS
-write_def $views/pdcch.def
+write_def $::env(STAGE_DEF)
+file copy -force $::env(STAGE_DEF) $views/pdcch.def
 write_verilog $views/pdcch.v
 write_abstract_lef -bloat_occupied_layers $views/pdcch.lef
 foreach mode $mode_names {

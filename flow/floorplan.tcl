@@ -70,15 +70,19 @@ proc master_width {master_name} {
   expr {double([$master getWidth]) / [[ord::get_db_block] getDefUnits]}
 }
 
+# A macro's pins lie on M4 at multiples of the M4 track pitch from its origin, so each column
+# starts on that pitch. Off it, the detailed router found no access point for most macro pins.
+set m4_pitch 0.048
+
 proc place_column {names x orientation} {
-  global core_y core_height row_height site_width
+  global core_y core_height row_height site_width m4_pitch
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set total 0.0
   foreach name $names {
     set total [expr {$total + double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
   }
-  set y [expr {$core_y + $row_height * round(($core_height - $total) / 2 / $row_height)}]
+  set y [expr {$m4_pitch * round(($core_y + ($core_height - $total) / 2) / $m4_pitch)}]
   set x [expr {$site_width * round($x / $site_width)}]
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -120,21 +124,56 @@ set path_east [expr {$path_west + $path_width + $decoder_channel}]
 place_column [lrange $path_macros 0 1] $path_west MY
 place_column [lrange $path_macros 2 3] $path_east R0
 
+# PIN ESCAPE
+# Each path-LLR macro brings over 500 pins to its inner edge. The first global route overflowed
+# within 10 um of those edges and around the columns' corners, so a soft blockage 4 um deep keeps
+# global placement out of the strip in front of each column's pin edge, from 5 um below the
+# column to 5 um above it. Legalization and repair may still use the strip for hold buffers.
+set macro_halo 2.0
+set escape_depth 4.0
+set escape_reach 5.0
+foreach names [list [lrange $path_macros 0 1] [lrange $path_macros 2 3]] {
+  set first [[$block findInst [lindex $names 0]] getBBox]
+  set last [[$block findInst [lindex $names end]] getBBox]
+  set bottom [expr {[$first yMin] - round($escape_reach * $dbu)}]
+  set top [expr {[$last yMax] + round($escape_reach * $dbu)}]
+  if {[[$block findInst [lindex $names 0]] getOrient] eq "MY"} {
+    set near [expr {[$first xMax] + round($macro_halo * $dbu)}]
+    set far [expr {$near + round($escape_depth * $dbu)}]
+  } else {
+    set far [expr {[$first xMin] - round($macro_halo * $dbu)}]
+    set near [expr {$far - round($escape_depth * $dbu)}]
+  }
+  set blockage [odb::dbBlockage_create $block $near $bottom $far $top]
+  $blockage setSoft
+  puts [format "pin escape strip %.1f to %.1f um, %.1f to %.1f um" \
+    [expr {double($near) / $dbu}] [expr {double($far) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+}
+
 # PINS
 # Symbol port on the west, DCI and sleep on the east, ring and clocks on the north, test on the south.
 set west_pins [get_ports {sym_*}]
 set east_pins [get_ports {dci_* sleep_* slot_*}]
-set north_pins [get_ports {clk_* rst_* ring_*}]
+set north_pins [get_ports {clk_*_sel clk_*_ack clk_ring rst_* ring_*}]
 set south_pins [get_ports {test_mode scan_*}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $north_pins -region top:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+# The source clocks enter straight above their switches, the core switch at the core centre and
+# the rx switch in the middle of the west band, so that each source wire runs only down. The
+# scan clock reaches all three domain gates and enters beside the core sources.
+set core_centre [expr {$core_x + $core_width / 2.0}]
+set rx_centre [expr {($core_x + $symbol_east + $symbol_width) / 2.0}]
+set_io_pin_constraint -pin_names [get_ports {clk_core_a clk_core_b clk_scan}] \
+  -region top:[expr {$core_centre - 8.0}]-[expr {$core_centre + 8.0}]
+set_io_pin_constraint -pin_names [get_ports {clk_rx_a clk_rx_b}] \
+  -region top:[expr {$rx_centre - 6.0}]-[expr {$rx_centre + 6.0}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
 
 # ROWS AND TAPS
 # Rows keep 2 um from each macro. Row pieces under 14 um would get no tap and are dropped.
-set macro_halo 2.0
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 15 -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
