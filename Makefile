@@ -4,7 +4,8 @@ include tools/gate_sims.mk
 DESIGN_TOP := pdcch
 THREADS ?= 8
 SIGNOFF_CORES ?= 12
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_ROUTED_CORES ?= 3
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 UNITS := sym_ingress symbol_buffer dmrs_estimator llr_buffer cand_sequencer polar_decoder verdict_unit ring_node
 SYNTH_SDC := constraints/func_a.sdc
@@ -19,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -158,6 +159,14 @@ $(GDS): $(ROUTED_DEF) flow/gds_merge.py
 
 gds: $(GDS)
 
+# HAND-OFF VIEWS
+# The finishing stage writes the DEF, netlist, SPEF, LEF abstract and each mode's SDC into the
+# hand-off folder, and the GDS joins them. Liberty per corner and the clock latency views are
+# not built yet.
+handoff: $(ROUTED_DEF) $(GDS)
+	cp $(GDS) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # CLOCK REPORT
 # Insertion delay and skew of one layout per mode and corner, in one session a corner. Both
 # corners run even if the first fails, and the target fails if either did. By default it reads
@@ -239,15 +248,16 @@ equivalence: $(EQUIV_DIR)/layout.pass
 early: $(STITCHED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(STITCHED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Between layouts, the routed design's slack and electrical checks alone
+# Between layouts, the routed design's slack and electrical checks alone. A session of the
+# routed design takes several gigabytes, so the routed runs use fewer cores.
 slack: $(ROUTED_DEF) $(GDS)
-	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_CORES) --out build/signoff/slack
+	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
 
 # The whole run on the routed design, then the project's own checks. Each runs even if an
 # earlier one fails, and the target fails if any did.
 signoff: $(ROUTED_DEF) $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) -k own_checks || status=1; \
 	exit $$status
 
@@ -267,7 +277,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(ROUTE_DIR) $(HANDOFF_DIR) $(GDS_DIR)
 
 # PICTURE
-# The layout picture of the README, from the placed design
-picture: $(PLACED_DEF)
-	env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(PLACED_DEF) OUTPUT_IMAGE=$(CURDIR)/runs/placed.png \
-	  openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+# The layout picture of the README, from the routed design
+picture: $(ROUTED_DEF)
+	env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(ROUTED_DEF) OUTPUT_IMAGE=$(CURDIR)/runs/routed.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1

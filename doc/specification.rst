@@ -149,9 +149,16 @@ swapped in, and the 9,194 um2 of macros, at 52% utilization in a 1.3 to 1 rectan
 The width left beside the macros is shared out by the logic each channel holds: a quarter for the
 estimator, a fifth for the sequencer, 35% for the decoder's channel and a fifth for the east band.
 No channel is narrower than 18 um, so the rows beside a macro's 2 um keep-out stay at 14 um or
-more and get taps. Every column is centred on the core's height. Pins are on M4 and M5: the symbol
-port on the west edge, DCI, sleep and slot pins on the east, clocks, resets and the ring on the
-north, and the test pins on the south.
+more and get taps. Every column is centred on the core's height and starts on the 48 nm pitch of
+the M4 tracks, because the macros' pins are M4 shapes on that pitch and the detailed router reaches
+them only on a track. Pins are on M4 and M5: the symbol port on the west edge, DCI, sleep and slot
+pins on the east, clocks, resets and the ring on the north, and the test pins on the south. The
+core sources and the scan clock enter within 8 um of the core centre and the rx sources above the
+middle of the west band, straight above their switches.
+
+Each path-LLR macro brings over 500 pins to its inner edge. A soft placement blockage 4 um deep in
+front of each column's pin edge, reaching 5 um past the column at both ends, keeps global placement
+out of the strip where those pins' wires leave, while legalization and hold repair may still use it.
 
 Power grid
 ----------
@@ -160,6 +167,26 @@ The grid uses M1 and M2 rails, M5 and M6 straps with M5 over every macro, and M7
 block's supply pins. Nothing is routed above M7. The strap pitch is derived for the path-LLR
 cluster, which draws 36 mW in 6,224 um2, about 2.7 times the block's mean density. The static drop
 over that cluster has not been measured yet.
+
+Clock trees
+-----------
+
+The core switch and both root clock gates stand at the core centre, the rx switch in the middle of
+the west band and the ring mux under the ring pins. The switch gates, the ring mux and the root
+clock gates are the strongest SLVT forms of their cells (``AO222x2``, ``AO22x2``, ``ICGx4``). Each
+source clock runs from its pin straight down to its switch on M6 and M7. Behind the switch the tree
+uses SLVT buffers from x4 to x24, with clusters of at most 24 sinks within 40 um, a slew aim of
+70 ps at SS and a skew aim of 50 ps, and its trunk on M5 to M7 with a non-default rule on the upper
+levels. The 14 macro clock pins hang on the register tree of their domain.
+
+The tree builder treats the switches' enable-chain flops as sinks of the source clocks and balances
+them against the domain. They belong to no domain, so after the tree each of them goes back to the
+source net at its switch gate's input, and the delay buffers left without a load are removed.
+
+Behind the tree the constraints are read again, so that the port budgets count from the mean clock
+arrival, and setup is repaired at SS and hold at FF in all three modes on the one tree, with 10 ps
+kept in hand for the step from estimated to extracted wires. The project's clock report gives the
+insertion delay and skew of every layout per mode, corner and domain (``make clock_report``).
 
 Scan
 ----
