@@ -108,13 +108,17 @@ set decoder_channel [expr {max(18.0, 0.35 * $free_width)}]
 
 # Symbol buffer, antenna 0 halves in the west column and antenna 1 halves beside them
 set symbol_macros [macros_of fakeregfile_128x64]
+# The east column repeats the west column's position against the M3 and M5 tracks and the
+# sites, which line up every 0.432 um. Off it, the detailed router left 1,701 spacing faults
+# between the wires into its pins and the register file's M4 supply stripes beside them.
+set track_period 0.432
 set symbol_west [expr {$core_x + $symbol_channel}]
-set symbol_east [expr {$symbol_west + $symbol_width + $symbol_channel}]
+set symbol_east [expr {$symbol_west + $track_period * round(($symbol_width + $symbol_channel) / $track_period)}]
 place_column [lmap {low high} $symbol_macros {set low}] $symbol_west MY
 place_column [lmap {low high} $symbol_macros {set high}] $symbol_east MY
 
 # LLR buffers, after the estimator
-set llr_x [expr {$symbol_east + $symbol_width + $estimator_channel}]
+set llr_x [expr {$symbol_west + 2 * $symbol_width + $symbol_channel + $estimator_channel}]
 place_column [macros_of fakeram7_128x64] $llr_x MY
 
 # Path-LLR store, after the sequencer, banks 0 and 1 west of the channel and 2 and 3 east
