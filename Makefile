@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -214,8 +214,12 @@ gate_netlist:
 	$(call write_layout_netlist,$(PLACE_DIR)/5_scan_stitch.odb,$(GATE_DIR)/stitched/pdcch.v)
 
 # The project's own checks on the routed design: insertion and skew, the scan shift through
-# every chain, the four-state reset, and the floorplan, scan and threshold targets
-own_checks: clock_report scan_shift_sim reset_sim layout_check
+# every chain, the four-state reset, the floorplan, scan and threshold targets, and the IR share
+own_checks: clock_report scan_shift_sim reset_sim layout_check ir_share
+
+# The block's share of the static drop, from the whole sign-off run's figure
+ir_share:
+	python3 flow/ir_share.py --report build/signoff/full/report.json --share 1.5
 
 layout_check: $(ROUTED_DEF) $(PLACE_DIR)/3_scan_swap.def
 	python3 flow/check_floorplan.py --def $(ROUTED_DEF) --floorplan-def $(PLACE_DIR)/3_scan_swap.def --legal

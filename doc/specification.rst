@@ -197,3 +197,23 @@ chains of about 1,845 flops, one ring chain of 644 and one rx chain of 177. A ch
 shifts in 18.5 us at 100 MHz. The reset synchronizers and the switches' enable chains stay out of
 the chains. Every scan flop inverts its data in shift, because the kit's scan flop has only an
 inverted output, so a pattern arrives inverted after an odd number of flops.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clock trunks on M5 to M7; nothing is drawn above M7. The global
+route keeps a quarter of the M2 to M4 tracks for pin access and vias and a tenth of M5 to M7, whose
+straps already take 7% of M6 and M7. After the global route, setup and hold are repaired again on
+the routes' wire estimates. The detailed router then routes on the tracks and cures antenna
+violations, and an ECO stage repairs the last misses on extracted wires and routes only the
+changed nets. The finishing stage fills every gap in the rows with RVT decap and filler cells,
+extracts the parasitics and writes the hand-off views.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit da624cb, the last commit that changed ``rtl/``. The freeze was
+declared once the global route met timing in every mode at both corners, the gate-level scan and
+reset simulations passed on the placed netlist, and the mutant and coverage checks passed, and CI
+runs the coverage check from then on. A later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, stated in its commit message.

@@ -8,8 +8,15 @@ set reports $::env(STAGE_REPORTS)
 set views $::env(HANDOFF_DIR)
 
 # FILL
-# Every gap in the rows gets a decap cell where one fits and a filler elsewhere, all RVT.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every gap in the rows gets a decap cell where one fits and a filler elsewhere. A gap takes
+# the threshold flavour of its neighbours, whose implant it continues, so all three are offered.
+set fill_cells {}
+foreach vt $kit_vts {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 write_db $::env(STAGE_DB)

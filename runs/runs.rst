@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the whole block, at the slow corner, with the constraints of
-``func_a`` unless the mode is named. Slack is placed setup slack with ideal clocks and wire
-estimates from placement. Hold is not repaired before the clock tree. A record of each run that
-decided something is beside this table.
+Each row is one run of the flow on the whole block. Setup slack is the worst over the modes at
+SS and hold the worst at FF, on the wires of the stage reached: estimates from placement up to
+the clock tree (ideal clocks before it), from the global routes there, and extracted after
+detailed routing. Hold is not repaired before the clock tree. Overflow is the global route's,
+in tracks over its reserve. A record of each run that decided something is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,42 @@ decided something is beside this table.
      - 0.098
      - not run
      - 289.1 x 222.5
+   * - 3
+     - 0432ee7 with the first clock tree script
+     - clock tree
+     - -438.6
+     - -51.4
+     - not repaired
+     - not run
+     - not run
+     - 289.1 x 222.5
+   * - 4
+     - 223fde9
+     - global route
+     - +25.1
+     - 0
+     - +10.0
+     - 323, then 88
+     - not run
+     - 289.1 x 222.5
+   * - 5
+     - c45ebf9
+     - detailed route
+     - +26.8 (global route)
+     - 0
+     - +10.0
+     - 4
+     - 1,701
+     - 289.1 x 222.5
+   * - 6
+     - 01f00fb
+     - routed ECO, fill, GDS
+     - +38.8 (router's extraction)
+     - 0
+     - +9.4
+     - 2
+     - 3
+     - 289.1 x 222.5
 
 Records
 -------
@@ -45,3 +82,6 @@ Records
 - Run 2: the decoder after its timing and size rework (record ``02-decoder-rework``).
 - The early sign-off run on the stitched placement of run 2 (record ``03-early-port-budgets``).
 - The first mutant run (record ``04-mutants``).
+- Coverage of the bench, and the cases that catch the mutant survivors (record ``05-coverage``).
+- Runs 3 and 4: the first clock tree and its repair (record ``06-clock-tree``).
+- Runs 4 to 6: the first global and detailed routes (record ``07-first-route``).
