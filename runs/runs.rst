@@ -66,8 +66,8 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 1,701
      - 289.1 x 222.5
    * - 6
-     - 01f00fb
-     - routed ECO, fill, GDS
+     - d629f84
+     - routed ECO, fill, GDS, sign-off stopped
      - +38.8 (router's extraction)
      - 0
      - +9.4
@@ -85,3 +85,5 @@ Records
 - Coverage of the bench, and the cases that catch the mutant survivors (record ``05-coverage``).
 - Runs 3 and 4: the first clock tree and its repair (record ``06-clock-tree``).
 - Runs 4 to 6: the first global and detailed routes (record ``07-first-route``).
+- Run 6: the first whole sign-off run, stopped before it finished, and the project's own checks
+  (record ``08-first-signoff``).
