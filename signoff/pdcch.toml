@@ -37,6 +37,89 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# CLOCK-DOMAIN CROSSINGS
+# The selects are held by case analysis in each functional mode, and shift runs on one clock,
+# so neither adds a crossing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n", "rst_ring_n"]
+modes = ["func_a", "func_b"]
+reason = "each domain's reset is asserted at once and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_reset.stage2", "u_clock_reset.u_rx_reset.stage2", "u_clock_reset.u_ring_reset.stage2"]
+modes = ["func_a", "func_b"]
+reason = "a domain's synchronized reset, read as a running flag by each other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["slot_toggle"]
+reason = "slot boundary, a level change on the east port, into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_switch.chain_a_token", "u_clock_reset.u_core_switch.chain_b_token",
+        "u_clock_reset.u_rx_switch.chain_a_token", "u_clock_reset.u_rx_switch.chain_b_token"]
+reason = "ownership token of a clock switch, read by the other source's chain on its falling edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_switch.chain_b_enable", "u_clock_reset.u_rx_switch.chain_b_enable"]
+to = ["u_clock_reset.u_core_switch.u_ack_sync.stage1", "u_clock_reset.u_rx_switch.u_ack_sync.stage1"]
+reason = "source B in use, acknowledged on the switch output's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.beat_count_gray"]
+reason = "Gray count of written beats, rx to core; one bit changes per beat"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_estimator.release_toggle", "u_symbol_buffer.core_active"]
+reason = "buffer release as a toggle, and the core's active flag, core to rx"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_toggle", "u_ring.status_last", "u_ring.u_core_port.config_last", "u_ring.u_core_port.status_toggle"]
+reason = "toggle and acknowledge of the configuration and status handshakes between ring and core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_held"]
+to = ["u_ring.u_core_port.config_pending"]
+reason = "held while its toggle is unacknowledged, and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core_port.status_held"]
+to = ["u_ring.status_capture"]
+reason = "held while its toggle is unacknowledged, and captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["slot_number"]
+to = ["u_verdict.slot_current"]
+reason = "stable from the slot toggle's change, and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_core_switch.chain_a_enable", "u_clock_reset.u_core_switch.chain_a_select2",
+        "u_clock_reset.u_core_switch.chain_a_select3", "u_clock_reset.u_core_switch.chain_b_enable",
+        "u_clock_reset.u_core_switch.chain_b_select2", "u_clock_reset.u_core_switch.chain_b_select3",
+        "u_clock_reset.u_rx_switch.chain_a_enable", "u_clock_reset.u_rx_switch.chain_a_select2",
+        "u_clock_reset.u_rx_switch.chain_a_select3", "u_clock_reset.u_rx_switch.chain_b_enable",
+        "u_clock_reset.u_rx_switch.chain_b_select2", "u_clock_reset.u_rx_switch.chain_b_select3"]
+to = ["u_clock_reset.u_core_switch.hold", "u_clock_reset.u_core_switch.hold_count",
+      "u_clock_reset.u_rx_switch.hold", "u_clock_reset.u_rx_switch.hold_count"]
+reason = "the hold window reads a chain's select stages only together with that chain's enable, which is low whenever the output runs from the other source, and a chain's enable changes half a cycle before the output's rising edge on the same source; each mode times its own source's half-cycle path"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_rx_switch.u_ack_sync.stage2", "u_ring.ring_out_q"]
+to = ["scan_out"]
+reason = "ends of scan chains, whose outputs are read only in shift mode, where one scan clock drives every chain"
+
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # The ready signals of the two streaming ports take the same share of the period as the data
 # that they pace.
