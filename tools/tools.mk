@@ -27,6 +27,12 @@ $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
   || { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
 endef
 
+# The global route stands if each overflowing gcell edge is one track over the reserve and the
+# router finds free tracks on all of them (its summary lines GRT-9010 and GRT-9038)
+define check_global_route
+python3 tools/route_summary.py $(1)
+endef
+
 # Netlist of a checkpoint for equivalence
 define write_layout_netlist
 env INPUT_DB=$(1) OUTPUT_NETLIST=$(2) $(PNR_TOOL) -exit -no_splash tools/write_netlist.tcl > $(2).log 2>&1
