@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,8 +118,9 @@ ROUTE_DIR := build/route
 HANDOFF_DIR := build/handoff
 GDS_DIR := build/gds
 ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_TOP).def
-ROUTE_SCRIPTS := flow/kit.tcl flow/checks.tcl flow/hooks.tcl $(sort $(wildcard tools/hooks/*.tcl))
+ROUTE_SCRIPTS := flow/kit.tcl flow/checks.tcl flow/hooks.tcl $(sort $(wildcard tools/hooks/*.tcl)) tools/route_summary.py
 
+# A stage may name a check of its log, which must pass for its checkpoint to stand.
 define layout_stage
 $(ROUTE_DIR)/$(1).sum: $(2) FORCE
 	$$(call record_sum,$(2) flow/$(3) $$(ROUTE_SCRIPTS) $$(CONSTRAINTS),threads=$$(THREADS))
@@ -127,11 +128,12 @@ $(ROUTE_DIR)/$(1).odb: $(ROUTE_DIR)/$(1).sum
 	rm -rf $(ROUTE_DIR)/$(1) && mkdir -p $(ROUTE_DIR)/$(1) $(HANDOFF_DIR)
 	env INPUT_DB=$(2) STAGE_DB=$$@ STAGE_REPORTS=$(ROUTE_DIR)/$(1) STAGE_DEF=$(ROUTED_DEF) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $$(call run_layout,flow/$(3),$(ROUTE_DIR)/$(1).log)
+	$(if $(4),$$(call $(4),$(ROUTE_DIR)/$(1).log) || { rm -f $$@; exit 1; })
 endef
 
 $(eval $(call layout_stage,7_clock_tree,$(PLACE_DIR)/6_place.odb,clock_tree.tcl))
 $(eval $(call layout_stage,8_clock_repair,$(ROUTE_DIR)/7_clock_tree.odb,clock_repair.tcl))
-$(eval $(call layout_stage,9_global_route,$(ROUTE_DIR)/8_clock_repair.odb,global_route.tcl))
+$(eval $(call layout_stage,9_global_route,$(ROUTE_DIR)/8_clock_repair.odb,global_route.tcl,check_global_route))
 $(eval $(call layout_stage,10_detail_route,$(ROUTE_DIR)/9_global_route.odb,detail_route.tcl))
 $(eval $(call layout_stage,11_eco,$(ROUTE_DIR)/10_detail_route.odb,eco.tcl))
 $(eval $(call layout_stage,12_finish,$(ROUTE_DIR)/11_eco.odb,finish.tcl))
@@ -258,10 +260,13 @@ slack: $(ROUTED_DEF) $(GDS)
 	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
 
 # The whole run on the routed design, then the project's own checks. Each runs even if an
-# earlier one fails, and the target fails if any did.
+# earlier one fails, and the target fails if any did. SIGNOFF_RECORD=--record renews the
+# figures in runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff: $(ROUTED_DEF) $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) -k own_checks || status=1; \
 	exit $$status
 
@@ -275,7 +280,19 @@ model_tests:
 # The flow runs through global placement and scan stitching, whose stage fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply.
-ci: model_tests bench check_floorplan equivalence early
+# The function checks and the layout checks share no files, so they run side by side on
+# about half of the cores each, the layout ones in order.
+ci:
+	$(MAKE) -j2 ci_function ci_layout
+
+ci_function:
+	$(MAKE) model_tests
+	$(MAKE) bench SIGNOFF_CORES=7
+
+ci_layout:
+	$(MAKE) check_floorplan THREADS=8
+	$(MAKE) equivalence THREADS=8
+	$(MAKE) early SIGNOFF_CORES=8
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(ROUTE_DIR) $(HANDOFF_DIR) $(GDS_DIR)

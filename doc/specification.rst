@@ -156,6 +156,12 @@ pins on the east, clocks, resets and the ring on the north, and the test pins on
 core sources and the scan clock enter within 8 um of the core centre and the rx sources above the
 middle of the west band, straight above their switches.
 
+Stacked macros never abut, because the wire into a pin just above the joint breaks M4 spacing to
+the obstruction of the macro below. The symbol-buffer columns leave 0.48 um between macros. The LLR
+and path-LLR columns leave 3.84 um, just under their two keep-outs, so that no row fits in the gap.
+It serves as a channel on M2 and M4 for the wires between the sequencer and the decoder, which
+otherwise cross the columns on M6 alone.
+
 Each path-LLR macro brings over 500 pins to its inner edge. A soft placement blockage 4 um deep in
 front of each column's pin edge, reaching 5 um past the column at both ends, keeps global placement
 out of the strip where those pins' wires leave, while legalization and hold repair may still use it.
@@ -201,13 +207,15 @@ inverted output, so a pattern arrives inverted after an odd number of flops.
 Routing
 -------
 
-Signals route on M2 to M7 and clock trunks on M5 to M7; nothing is drawn above M7. The global
-route keeps a quarter of the M2 to M4 tracks for pin access and vias and a tenth of M5 to M7, whose
-straps already take 7% of M6 and M7. After the global route, setup and hold are repaired again on
-the routes' wire estimates. The detailed router then routes on the tracks and cures antenna
-violations, and an ECO stage repairs the last misses on extracted wires and routes only the
-changed nets. The finishing stage fills every gap in the rows with RVT decap and filler cells,
-extracts the parasitics and writes the hand-off views.
+Signals route on M2 to M7 and clock trunks on M5 to M7; nothing is drawn above M7. The global route
+keeps a quarter of the M2 to M4 tracks for pin access and vias and a tenth of M5 to M7, whose
+straps already take 7% of M6 and M7. The route is accepted when every gcell edge that still exceeds
+the reserve does so by one track and has free tracks left, by the router's own count. After the
+global route, setup and hold are repaired again on the routes' wire estimates. The detailed router
+then routes on the tracks and cures antenna violations, and an ECO stage repairs the last misses on
+extracted wires and routes only the changed nets. The finishing stage fills every gap in the rows
+with decap and filler cells of all three threshold flavours, extracts the parasitics and writes the
+hand-off views.
 
 RTL freeze
 ----------

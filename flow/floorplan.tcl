@@ -51,7 +51,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # MACROS
 # Data flows west to east: the symbol buffer in two columns of four, the LLR buffers, then the
 # path-LLR store as two columns facing a central channel. A macro's pins lie on its west edge
-# in R0, so MY turns them east. Each column abuts vertically and is centred on the core.
+# in R0, so MY turns them east. Each column is centred on the core.
 set core_x [expr {$core_margin}]
 set core_y [expr {$core_margin}]
 
@@ -74,11 +74,21 @@ proc master_width {master_name} {
 # starts on that pitch. Off it, the detailed router found no access point for most macro pins.
 set m4_pitch 0.048
 
-proc place_column {names x orientation} {
+# Stacked macros stand apart by a whole number of M4 pitches. Abutted, the wire into a pin just
+# above the joint broke M4 spacing to the obstruction of the macro below it, and the routed ECO
+# can't move either shape. The symbol-buffer columns leave ten pitches. The LLR and path-LLR
+# columns leave 3.84 um, just under their two halos, so that no row fits in it, as a channel for
+# the wires between the sequencer and the decoder. Without it they crossed the columns on M6
+# alone, and the global route stayed one track over the reserve along the west path-LLR
+# column's pin edge.
+set stack_gap [expr {10 * $m4_pitch}]
+set column_gap [expr {80 * $m4_pitch}]
+
+proc place_column {names x orientation gap} {
   global core_y core_height row_height site_width m4_pitch
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set total 0.0
+  set total [expr {$gap * ([llength $names] - 1)}]
   foreach name $names {
     set total [expr {$total + double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
   }
@@ -87,7 +97,7 @@ proc place_column {names x orientation} {
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set y [expr {$y + double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
+    set y [expr {$y + double([[[$block findInst $name] getMaster] getHeight]) / $dbu + $gap}]
   }
 }
 
@@ -114,19 +124,19 @@ set symbol_macros [macros_of fakeregfile_128x64]
 set track_period 0.432
 set symbol_west [expr {$core_x + $symbol_channel}]
 set symbol_east [expr {$symbol_west + $track_period * round(($symbol_width + $symbol_channel) / $track_period)}]
-place_column [lmap {low high} $symbol_macros {set low}] $symbol_west MY
-place_column [lmap {low high} $symbol_macros {set high}] $symbol_east MY
+place_column [lmap {low high} $symbol_macros {set low}] $symbol_west MY $stack_gap
+place_column [lmap {low high} $symbol_macros {set high}] $symbol_east MY $stack_gap
 
 # LLR buffers, after the estimator
 set llr_x [expr {$symbol_west + 2 * $symbol_width + $symbol_channel + $estimator_channel}]
-place_column [macros_of fakeram7_128x64] $llr_x MY
+place_column [macros_of fakeram7_128x64] $llr_x MY $column_gap
 
 # Path-LLR store, after the sequencer, banks 0 and 1 west of the channel and 2 and 3 east
 set path_macros [macros_of fakeram7_64x256]
 set path_west [expr {$llr_x + $llr_width + $sequencer_channel}]
 set path_east [expr {$path_west + $path_width + $decoder_channel}]
-place_column [lrange $path_macros 0 1] $path_west MY
-place_column [lrange $path_macros 2 3] $path_east R0
+place_column [lrange $path_macros 0 1] $path_west MY $column_gap
+place_column [lrange $path_macros 2 3] $path_east R0 $column_gap
 
 # PIN ESCAPE
 # Each path-LLR macro brings over 500 pins to its inner edge. The first global route overflowed
