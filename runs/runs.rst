@@ -74,16 +74,32 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 2
      - 3
      - 289.1 x 222.5
+   * - 7
+     - a65b093
+     - routed ECO, fill, GDS, sign-off
+     - +34.9 (router's extraction)
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 289.1 x 222.5
 
 Records
 -------
 
-- Run 1: the first synthesis and placement of the complete RTL (record ``01-first-placement``).
-- Run 2: the decoder after its timing and size rework (record ``02-decoder-rework``).
-- The early sign-off run on the stitched placement of run 2 (record ``03-early-port-budgets``).
-- The first mutant run (record ``04-mutants``).
-- Coverage of the bench, and the cases that catch the mutant survivors (record ``05-coverage``).
-- Runs 3 and 4: the first clock tree and its repair (record ``06-clock-tree``).
-- Runs 4 to 6: the first global and detailed routes (record ``07-first-route``).
+Each record is a page of its own in this folder, named here by its title.
+
+- Run 1: the first synthesis and placement of the complete RTL (*Run 1: first placement of the
+  complete RTL*).
+- Run 2: the decoder after its timing and size rework (*Run 2: decoder rework*).
+- The early sign-off run on the stitched placement of run 2 (*Early sign-off on the stitched
+  placement*).
+- The first mutant run (*First mutant run*).
+- Coverage of the bench, and the cases that catch the mutant survivors (*Bench coverage*).
+- Runs 3 and 4: the first clock tree and its repair (*First clock tree*).
+- Runs 4 to 6: the first global and detailed routes (*First global and detailed routes*).
 - Run 6: the first whole sign-off run, stopped before it finished, and the project's own checks
-  (record ``08-first-signoff``).
+  (*First whole sign-off run*).
+- Run 7: the spaced macro columns and the first route without violations (*Run 7: spaced macro
+  columns and a clean route*).
+- Run 7: the second whole sign-off run and the crossing entries (*Second whole sign-off run*).
