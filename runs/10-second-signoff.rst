@@ -90,7 +90,9 @@ Sign-off checks
    * - clocks, sdc, constrained, exceptions, record, levels, faults
      - not finished
      - stopped with the run; the audit sessions of ``func_a`` and ``func_b`` at SS were still
-       running
+       running. A third run of clocks, sdc, constrained, exceptions, bench and goals, alone on
+       the machine, was stopped after 30 minutes, in its timing sessions, to end this pass
+       between runs; its bench passed again (20 of 20).
    * - antenna, frozen, rebuilt
      - N/A
      - The kit has no antenna rules; nothing is frozen or rebuilt.
