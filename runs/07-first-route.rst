@@ -9,12 +9,8 @@ Global route
 
 The first global route, with a quarter of every layer's tracks kept in reserve, ended with 323
 tracks of overflow on 318 gcell edges, 189 of them on M6. Every crowded edge still had free
-tracks beyond the reserve.
-
-::
-
-    GRT-9010 318 gcell edges exceed the adjusted capacity by 323 tracks; all have free tracks.
-    GRT-9011 Tightest area (229.1, 41.0) (231.4, 43.3) um: 107% of what detailed routing can fill
+tracks beyond the reserve. The router put its tightest area at (229.1, 41.0) to (231.4, 43.3) um,
+at 107% of what detailed routing can fill.
 
 The markers sat in front of the path-LLR columns' pin edges, around their lower corners and
 over the central channel. M5 to M7 carry no pin access, and the straps already take 7% of M6
