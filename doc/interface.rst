@@ -424,6 +424,10 @@ Status crosses the other way in the same manner. A read of ``STAT_SLOT``, ``STAT
 ``STAT_VERDICT`` returns the core's figures of at most 500 ns before the read's address nibbles
 reached the node. While the core is in reset, as seen from the ring, they read as 0.
 
+The figures reach the ring only with the core's offers, so they move only while the core clock
+runs. A figure that changes less than one status round trip (five ring cycles) before the core
+clock stops, as in a switch to a stopped source, is reported once the core clock runs again.
+
 Clock switches
 --------------
 

@@ -255,6 +255,7 @@ module pdcch_tb;
   // allow, which saves simulation time. A switch directive wakes it first.
   bit rest_allowed = 1'b0;
   bit rx_stopped = 1'b0;
+  bit core_stopped = 1'b0;
 
   initial begin
     forever begin
@@ -640,7 +641,7 @@ module pdcch_tb;
 
   // SWITCH ACKNOWLEDGES
   always @(posedge clk_core_a or posedge clk_core_b) begin
-    if (checks_core && clk_core_ack != clk_core_sel
+    if (checks_core && !core_stopped && clk_core_ack != clk_core_sel
         && $realtime - core_select_time > CORE_ACK_LIMIT_NS) begin
       fail($sformatf("clk_core_ack is %b %0.1f ns after clk_core_sel became %b", clk_core_ack,
                      $realtime - core_select_time, clk_core_sel));
@@ -652,6 +653,53 @@ module pdcch_tb;
         && $realtime - rx_select_time > RX_ACK_LIMIT_NS) begin
       fail($sformatf("clk_rx_ack is %b %0.1f ns after clk_rx_sel became %b", clk_rx_ack,
                      $realtime - rx_select_time, clk_rx_sel));
+    end
+  end
+
+  // SWITCH DURATION
+  // From a settled switch the token passes through both chains before the new source runs, so
+  // the ack moves no sooner than 4 old and 3.5 new periods after the select. A chain that starts
+  // its source before it holds the token acknowledges early.
+  localparam real SETTLED_SWITCH_NS = 150.0;
+
+  bit      core_switch_settled = 1'b0;
+  bit      rx_switch_settled = 1'b0;
+  realtime core_select_change = -1.0e9;
+  realtime rx_select_change = -1.0e9;
+
+  function automatic real earliest_ack_ns(real old_period, real new_period);
+    return 4.0 * old_period + 3.5 * new_period - 0.01;
+  endfunction
+
+  always @(clk_core_sel) begin
+    core_switch_settled = clk_core_ack === !clk_core_sel
+                          && $realtime - core_select_change > SETTLED_SWITCH_NS;
+    core_select_change = $realtime;
+  end
+
+  always @(clk_rx_sel) begin
+    rx_switch_settled = clk_rx_ack === !clk_rx_sel
+                        && $realtime - rx_select_change > SETTLED_SWITCH_NS;
+    rx_select_change = $realtime;
+  end
+
+  always @(clk_core_ack) begin
+    if (checks_core && core_switch_settled && clk_core_ack == clk_core_sel
+        && $realtime - core_select_change
+           < (clk_core_sel ? earliest_ack_ns(core_a_period, core_b_period)
+                           : earliest_ack_ns(core_b_period, core_a_period))) begin
+      fail($sformatf("clk_core_ack became %b only %0.2f ns after clk_core_sel", clk_core_ack,
+                     $realtime - core_select_change));
+    end
+  end
+
+  always @(clk_rx_ack) begin
+    if (checks_rx && rx_switch_settled && clk_rx_ack == clk_rx_sel
+        && $realtime - rx_select_change
+           < (clk_rx_sel ? earliest_ack_ns(rx_a_period, rx_b_period)
+                         : earliest_ack_ns(rx_b_period, rx_a_period))) begin
+      fail($sformatf("clk_rx_ack became %b only %0.2f ns after clk_rx_sel", clk_rx_ack,
+                     $realtime - rx_select_change));
     end
   end
 
@@ -1012,6 +1060,74 @@ module pdcch_tb;
     progress();
   endtask
 
+  // STATUS AFTER A CORE STOP
+  // A switch to a parked source stops the core clock five ring cycles after a slot boundary, and
+  // STAT_SLOT is read while the core stays stopped. The node confirms each capture for four ring
+  // cycles before it acknowledges the next offer, so one status round trip takes five ring
+  // cycles, and the core makes one offer with the new count before it stops. An offer
+  // acknowledged during a confirmation is never captured, and the ring then keeps the old count.
+  // The switches alternate in direction, and every second trial moves the boundary by one ring
+  // cycle, so each direction meets six phases of the round trip.
+  localparam int STATUS_STOP_TRIALS = 12;
+  localparam int STATUS_STOP_CYCLES = 5;
+  localparam real STATUS_TOGGLE_NS = 5.0;          // after a ring edge
+  localparam real STATUS_SELECT_NS = 10.0;
+  localparam real STATUS_STOP_READ_NS = 450.0;
+
+  task automatic status_after_stop();
+    bit [31:0] slots;
+    bit [31:0] value;
+    bit        parked;
+    realtime   restart;
+
+    ring_read(8'h10, slots);
+    for (int trial = 0; trial < STATUS_STOP_TRIALS; trial++) begin
+
+      // Park the idle source
+      parked = !clk_core_sel;
+      core_stopped = 1'b1;
+      if (parked) begin
+        core_b_run = 1'b0;
+      end else begin
+        core_a_run = 1'b0;
+      end
+
+      // Boundary, then the stop
+      repeat (10 + trial / 2) @(posedge clk_ring);
+      #(STATUS_TOGGLE_NS);
+      slot_number = 5'((slot_number + 5'd1) % 5'd10);
+      slot_toggle = ~slot_toggle;
+      slots++;
+      repeat (STATUS_STOP_CYCLES) @(posedge clk_ring);
+      #(STATUS_SELECT_NS);
+      clk_core_sel = parked;
+      #(STATUS_STOP_READ_NS);
+      ring_read(8'h10, value);
+      if (value != slots) begin
+        fail($sformatf("STAT_SLOT reads %h with the core clock stopped, expected %h", value,
+                       slots));
+      end
+
+      // Restart
+      @(posedge clk_ring);
+      #(1.0);
+      restart = $realtime;
+      if (parked) begin
+        core_b_run = 1'b1;
+      end else begin
+        core_a_run = 1'b1;
+      end
+      while (clk_core_ack != clk_core_sel) begin
+        @(posedge clk_ring);
+        if ($realtime - restart > CORE_ACK_LIMIT_NS + ring_period) begin
+          fail("clk_core_ack did not follow the select after the parked source restarted");
+        end
+      end
+      core_stopped = 1'b0;
+      progress();
+    end
+  endtask
+
   // POWER-UP
   // All resets are held until both switches show the selected source, and no output is judged
   // before each reset has acted on a running clock.
@@ -1178,6 +1294,9 @@ module pdcch_tb;
       end
     end
     #(1000.0);
+    if (test_name == "ring_midslot") begin
+      status_after_stop();
+    end
 
     // Figures
     // The verdict shows at the ports only through sleep_req, which rises a fixed 2 core cycles
