@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: formal ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -276,23 +276,33 @@ bench:
 model_tests:
 	cd model && python3 -m pytest -q tests
 
+# Property checks that show three drawn mutants unobservable, outside CI
+FORMAL_CHECKS := decoder_control sorter_order dci_queue_store
+
+formal:
+	mkdir -p build/formal
+	for check in $(FORMAL_CHECKS); do \
+	  sby -f -d build/formal/$$check tb/formal/$$check.sby > build/formal/$$check.log 2>&1 \
+	    || { tail -5 build/formal/$$check.log; exit 1; }; \
+	done
+
 # CI
 # The flow runs through global placement and scan stitching, whose stage fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply.
-# The function checks and the layout checks share no files, so they run side by side on
-# about half of the cores each, the layout ones in order.
+# The function checks and the layout checks share no files, so they run side by side. The
+# early run times nine mode and corner sessions at once, then audits the three modes, and the
+# proof of the stitched netlist runs beside it.
 ci:
 	$(MAKE) -j2 ci_function ci_layout
 
 ci_function:
 	$(MAKE) model_tests
-	$(MAKE) bench SIGNOFF_CORES=7
+	$(MAKE) bench SIGNOFF_CORES=6
 
 ci_layout:
 	$(MAKE) check_floorplan THREADS=8
-	$(MAKE) equivalence THREADS=8
-	$(MAKE) early SIGNOFF_CORES=8
+	$(MAKE) -j2 equivalence early THREADS=8 SIGNOFF_CORES=9
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(ROUTE_DIR) $(HANDOFF_DIR) $(GDS_DIR)
