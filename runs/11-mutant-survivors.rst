@@ -72,8 +72,20 @@ into the RTL over all twelve bench runs, not kept, saw none of the needed states
 valid paths outside a prefix in 89,551 selections, no pointer change from the wider enable, and
 no read of a queue entry unwritten since reset in 182 reads.
 
+Mutant check on the new bench
+-----------------------------
+
+The sign-off's mutant check, run with the function half of CI on commit ad54c2d in a separate
+checkout, with the same draw::
+
+    96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are 7, 90 and 91, as above. The new checks have not yet run on the netlists.
+
 Bench time
 ----------
 
-The bench takes about 39 s on a quiet machine, of which ``ring_midslot`` gains about 0.2 s. That
-leaves almost no room under the 40 s rule for further runs.
+The bench runs took 34 s together in the third whole sign-off run and 39 s on a quiet machine in
+a separate check, and 46 s in the mutant check above, beside other work. ``ring_midslot`` gains
+about 0.2 s. That leaves almost no room under the sign-off's guide of 40 s for further runs.

@@ -103,3 +103,6 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 7: the spaced macro columns and the first route without violations (*Run 7: spaced macro
   columns and a clean route*).
 - Run 7: the second whole sign-off run and the crossing entries (*Second whole sign-off run*).
+- The answers to the five mutant survivors of the second whole run (*Mutant survivors
+  answered*).
+- Run 7: the third whole sign-off run, the first to give a verdict (*Third whole sign-off run*).
