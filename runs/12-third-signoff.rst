@@ -72,3 +72,17 @@ that of ``shift`` another 100, so the audits alone set the end of the run. The D
 one or two job slots while the netlist simulations ran, and 60 of 144 were done after four
 hours. Nothing else ran beside the run except light simulations, the property checks of
 ``tb/formal`` and, in the last 20 minutes, the function half of CI in a separate checkout.
+
+Project checks
+--------------
+
+``make own_checks`` ran after the sign-off on the same layout, and every check passed:
+
+- Clock report: core insertion 333.1 ps (``func_a``) and 351.4 ps (``func_b``) at SS against
+  380 ps, skew 71.5 ps at most (core, ``func_b``, SS, derated) against 80 ps.
+- Scan shift through all 16 chains of the routed netlist, and no control output unknown after
+  reset in either functional mode.
+- Floorplan, scan and threshold check: utilization 52.1%, 14 macros, SLVT 19,366 of 183,385
+  cells (10.6%).
+- IR share: 0.93% static drop against the block's 1.5%, read from this run's report, so the
+  pending row for it was removed.
