@@ -1,5 +1,7 @@
 source flow/kit.tcl
 read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -35,11 +37,42 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # MACRO GRID
-# Every macro gets M5 straps over its M4 rails, joined to the M6 straps of the core grid.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$m5_pitch / 2}] -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# Every macro gets M5 straps over its M4 rails, joined to the M6 straps of the core grid. A macro
+# grid's offset counts from the macro's own edge, so with one offset for all macros their straps
+# stood 0.11 um beside the core's strap lines. At the lower corner of the west path-LLR column the
+# core's pair below the macro and the macro's pair above it together blocked 0.42 um of M5, where
+# either pair alone blocks 0.31 um, in the gcell where the read data from the pin edge turns
+# south, and that gcell edge was the last one over the global route's reserve. Macros of one
+# master and orientation that share a column therefore get their own grid, with the offset that
+# puts their straps on the core's lines: every other one continues a core strap, and the rest
+# stand halfway between. The grid picks its macros by master and orientation, since it finds no
+# instance whose name holds an escaped bracket. The two symbol-buffer columns share both, so they
+# keep one grid at the old offset; no global route has crowded their corners.
+set core_line [expr {double([[$block getCoreArea] xMin]) / $dbu + 0.3}]
+set macro_pitch [expr {$m5_pitch / 2}]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  dict set groups [list [[$inst getMaster] getName] [$inst getOrient]] [[$inst getBBox] xMin] 1
+}
+proc macro_grid {grid offset args} {
+  define_pdn_grid -name $grid -macro {*}$args -voltage_domains CORE -halo 2.0
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$::m5_pitch / 2}] -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+set column 0
+dict for {group columns} $groups {
+  if {[dict size $columns] != 1} continue
+  lassign $group master orientation
+  set x [expr {double([lindex [dict keys $columns] 0]) / $dbu}]
+  set offset [expr {fmod($core_line - $x, $macro_pitch)}]
+  while {$offset < 0.1} { set offset [expr {$offset + $macro_pitch}] }
+  macro_grid macros_$column $offset -cells $master -orient $orientation
+  puts [format "macro grid macros_%d: %s in %s at x = %.3f um, strap offset %.3f um" $column $master $orientation $x $offset]
+  incr column
+}
+macro_grid macros_shared 0.3 -default
 
 pdngen
 
