@@ -43,6 +43,7 @@ def main():
     parser = argparse.ArgumentParser(description="one table of the clock reports of all corners")
     parser.add_argument("--database", required=True, help="name of the layout database in the text")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--title", help="a title over the table, for a copy in runs/")
     parser.add_argument("tables", nargs="+", help="clock_CORNER.tsv of each corner")
     arguments = parser.parse_args()
 
@@ -58,7 +59,10 @@ def main():
     insertion_limit, skew_limit = limits.pop()
 
     lines = [HEADINGS] + [[row[name] for name in COLUMNS[:11]] + [result(row)] for row in rows]
-    text = (
+    heading = ""
+    if arguments.title:
+        heading = f"{arguments.title}\n{'=' * len(arguments.title)}\n\nWritten by flow/clock_report.py from the corner tables of make clock_report.\n\n"
+    text = heading + (
         f"Clock insertion and skew of {arguments.database} (parasitics: {', '.join(parasitics)}), "
         f"with the 5% derates of the constraints. Insertion counts from the source port, and the "
         f"latest late arrival of the core domain in func_a and func_b is held to {insertion_limit} ps. "
