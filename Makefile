@@ -4,7 +4,7 @@ include tools/gate_sims.mk
 DESIGN_TOP := pdcch
 THREADS ?= 8
 SIGNOFF_CORES ?= 12
-SIGNOFF_ROUTED_CORES ?= 3
+SIGNOFF_ROUTED_CORES ?= 7
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 UNITS := sym_ingress symbol_buffer dmrs_estimator llr_buffer cand_sequencer polar_decoder verdict_unit ring_node
@@ -255,7 +255,8 @@ early: $(STITCHED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(STITCHED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Between layouts, the routed design's slack and electrical checks alone. A session of the
-# routed design takes several gigabytes, so the routed runs use fewer cores.
+# routed design takes several gigabytes, so the routed runs use fewer cores. At seven jobs a
+# whole run peaked at 35 GB.
 slack: $(ROUTED_DEF) $(GDS)
 	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
 
