@@ -83,6 +83,15 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 1
      - 0
      - 289.1 x 222.5
+   * - 8
+     - beda8b9
+     - routed ECO, fill, GDS, sign-off
+     - +33.6 (router's extraction)
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 289.1 x 222.5
 
 Records
 -------
@@ -106,3 +115,10 @@ Each record is a page of its own in this folder, named here by its title.
 - The answers to the five mutant survivors of the second whole run (*Mutant survivors
   answered*).
 - Run 7: the third whole sign-off run, the first to give a verdict (*Third whole sign-off run*).
+- Run 8: the macro straps on the core grid's lines, and the fourth attempt at the last gcell
+  edge over the global route's reserve (*Run 8: macro straps on the core grid's lines*).
+- Run 8: the fourth whole sign-off run (*Fourth whole sign-off run*).
+
+The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
+of run 7*, *Clock tree of run 8*). Each leaves out the 28 flops of the four switch enable chains,
+which run ahead of the switches. The report's corner files list them.
