@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                    # ceiling: twice the planned 50,000 placed instances
+# The requirements' 50,000 instances are an estimate. At the planned 16 processing elements per
+# path the first synthesis gave 161,972 cells, and the specification's planned size was corrected
+# to about 160,000 synthesized cells (Specification, Size). The ceiling is twice that size.
+cells = 320000
 
 [limits]
 ir_drop_pct = 3
@@ -89,3 +92,11 @@ max = 1500
 [[goal]]
 figure = "bench_sleep_latency_cycles"  # last CRC result to sleep_req
 max = 4
+
+# OUTLINE
+# Utilization of 52% in a 1.3:1 rectangle, from the first synthesis at the RTL freeze: a core of
+# 289.06 x 222.48 um inside a 4 um margin (Specification, Floorplan).
+
+[[goal]]
+figure = "die_area_um2"
+max = 68500
