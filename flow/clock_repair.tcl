@@ -12,11 +12,14 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # SETUP AND HOLD REPAIR
 # The constraints are read again behind the tree, so that the port budgets count from the mean
 # clock arrival. Setup is repaired at SS and hold at FF in all three modes on the one tree.
-# Hold aims 10 ps past the limit, for the step from estimated to extracted wires.
+# Hold margin: the block keeps at least +15 ps of hold slack at FF in every mode beyond the
+# 10 ps uncertainty, since a top's flat timing reads a block's inner hold 4 to 6 ps worse than
+# the block alone. The repair on extracted wires aims at +20 ps; this stage and global route aim
+# 5 ps further, for the step from estimated to extracted wires.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement -verbose
 

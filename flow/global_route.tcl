@@ -25,11 +25,12 @@ global_route -congestion_report_file $::env(STAGE_REPORTS)/congestion.rpt -allow
 set overflow [global_route_overflow $::env(STAGE_REPORTS)/congestion.rpt]
 
 # REPAIR ON GLOBAL ROUTES
-# Setup at SS and hold at FF in all modes, on the routes' wire estimates.
+# Setup at SS and hold at FF in all modes, on the routes' wire estimates, with the hold margin
+# of the clock-repair stage.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
