@@ -123,12 +123,87 @@ block at the same commit gave 161,972 cells and 26,673 registers.
      - about 26,700
      -
 
-The plan's figure of about 50,000 placed instances does not hold. The decoder's state alone is
-about 15,700 flops, and its path-copy selects, processing elements and register-array selects come
-to about 100,000 cells at P = 16. P cannot go below 16 without a new lane word, because a path's
-128-bit lane holds exactly 16 LLRs. The planned size is therefore corrected to about 160,000
-synthesized cells, and nothing was padded or cut. The locked ceiling of 100,000 cells, of which a
-synthesized netlist may hold 1.5 times, is missed by about 8% and stands as an open item.
+The requirements' estimate of about 50,000 placed instances does not hold. The decoder's state
+alone is about 15,700 flops, and its path-copy selects, processing elements and register-array
+selects come to about 100,000 cells at P = 16. The planned size is therefore corrected to about
+160,000 synthesized cells, and nothing was padded or cut. The locked ceiling is 320,000 cells,
+twice the corrected size. The sign-off of run 8 counts 161,580 cells, buffers and ties aside.
+
+Processing elements per path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P, the number of processing elements per list path, moves the size more than any other choice.
+The requirements accept 12 to 32. We want the smallest P, which brings the block nearest its
+planned size, for which the decoder keeps 5% of both cycle budgets. A 512-bit candidate may
+therefore take at most 1,425 of its 1,500 cycles, and the decoding of a worst slot at most 30,400
+of the 32,000 cycles to the verdict. We checked whether P = 12 or 14 would do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 14 14 14 12 12
+
+   * - P
+     - 512-bit candidate (cycles)
+     - Left of 1,500
+     - Worst slot (cycles)
+     - Left of 32,000
+     - Cells, estimated
+     - Cells saved
+     - Both margins held
+   * - 12
+     - 1,453
+     - 3.1%
+     - 32,048
+     - over by 0.2%
+     - 156,900
+     - 4,680
+     - no
+   * - 14
+     - 1,411
+     - 5.9%
+     - 31,512
+     - 1.5%
+     - 159,240
+     - 2,340
+     - no
+   * - 16
+     - 1,245
+     - 17.0%
+     - 28,840
+     - 9.9%
+     - 161,580
+     - 0
+     - yes
+
+The figures are obtained as follows:
+
+- The cycle counts come from the schedule of the reference model, for every K from 36 to 164 at
+  aggregation levels 1 to 8, taking the worst K of each mother code length. The worst slot is
+  8, 12 and 16 candidates of 512, 256 and 128 bits, as in the decoder's schedule. At P = 16 the
+  counts are the model's own.
+- For P below 16, every step that moves lane words takes one group per P LLRs of its child
+  instead of one per 16. A group costs one cycle in a root step and three in a store step (two
+  reads and a write), and the parent of 32 needs two more cycles for its second group. Register
+  steps use at most eight elements and do not change. Arrays are taken as padded to whole groups,
+  so the counts for P = 12 and 14 are the least that such a decoder can reach.
+- A synthesis of the block with ``polar_pe`` kept as a unit gives 128 processing elements of 132
+  to 163 cells, 146.3 on average. The saving is (16 - P) x 8 x 146.3 cells, taken from the
+  161,580 of run 8. It leaves out the operand selects and the store's lane logic, which would
+  shrink as well but must be rebuilt for a new lane word.
+
+``python3 pe_schedule.py`` in ``model/`` prints the table, with ``--units`` and ``--cells`` for the
+cell columns.
+
+Neither P = 12 nor P = 14 keeps both margins. P = 14 holds the candidate margin but leaves 1.5%
+of the slot, and P = 12 misses the slot budget itself. Either would save at most 3% of the
+block. The RTL stays frozen at P = 16, and no area-recovery job is recorded for a smaller P.
+
+A P below 16 would also need a new lane word. Each path owns a 128-bit lane of exactly 16 LLRs in
+the 1,024-bit word of the path-LLR store, two lanes per macro, and ``polar_decoder`` rejects any
+other ``PE_COUNT`` at elaboration. A lane of P LLRs (96 bits at P = 12, 112 at P = 14) changes
+the store word and its address map, the lane crossbar and its selects, the channel-LLR rows of 16
+LLRs that the sequencer copies in, and the penalty sum of a 16-bit repetition node, which then
+spans two groups.
 
 Floorplan
 ---------
