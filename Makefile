@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: formal ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds picture all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: pin_table formal ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -169,6 +169,14 @@ handoff: $(ROUTED_DEF) $(GDS)
 	cp $(GDS) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
+# PIN TABLE
+# The pins of a routed DEF by edge and layer, which the integration notes include. It reads the
+# DEF as it stands and never rebuilds it.
+PIN_DEF ?= $(ROUTED_DEF)
+
+pin_table:
+	python3 flow/pin_table.py --def $(PIN_DEF) --output doc/pins.rst
+
 # CLOCK REPORT
 # Insertion delay and skew of one layout per mode and corner, in one session a corner. Both
 # corners run even if the first fails, and the target fails if either did. By default it reads
@@ -189,6 +197,24 @@ clock_report: $(CLOCK_DB)
 	python3 flow/clock_report.py --database $(notdir $(CLOCK_DB)) --output $(CLOCK_REPORT_DIR)/clock_report.rst \
 	  $(CLOCK_REPORT_DIR)/clock_SS.tsv $(CLOCK_REPORT_DIR)/clock_FF.tsv || status=1; \
 	exit $$status
+
+# HOLD CLASSES
+# Hold slack at FF in each mode by path class (scan chain, SRAM pins, clock crossings, ordinary
+# logic) and the count of hold buffers, on the finished layout with its extracted parasitics.
+# It reads the layout as it stands and never rebuilds it.
+HOLD_DB ?= $(ROUTE_DIR)/12_finish.odb
+HOLD_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+HOLD_REPORT_DIR ?= $(ROUTE_DIR)/hold_classes
+
+hold_classes:
+	rm -rf $(HOLD_REPORT_DIR) && mkdir -p $(HOLD_REPORT_DIR)
+	test -f $(HOLD_DB) || { echo "hold classes: no layout at $(HOLD_DB)"; exit 1; }
+	test -f $(HOLD_SPEF) || { echo "hold classes: no SPEF at $(HOLD_SPEF)"; exit 1; }
+	env INPUT_DB=$(HOLD_DB) INPUT_SPEF=$(HOLD_SPEF) REPORT_DIR=$(HOLD_REPORT_DIR) \
+	  $(call run_layout,flow/hold_classes.tcl,$(HOLD_REPORT_DIR)/FF.log)
+	python3 flow/hold_classes.py --database $(notdir $(HOLD_DB)) --spef $(notdir $(HOLD_SPEF)) \
+	  --buffers $(HOLD_REPORT_DIR)/hold_buffers.tsv --output $(HOLD_REPORT_DIR)/hold_classes.rst \
+	  $(HOLD_REPORT_DIR)/hold_FF.tsv
 
 # GATE-LEVEL SIMULATIONS
 # Both run on the routed netlist unless NETLIST names another. The router keeps the chains of
@@ -308,8 +334,27 @@ ci_layout:
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(ROUTE_DIR) $(HANDOFF_DIR) $(GDS_DIR)
 
-# PICTURE
-# The layout picture of the README, from the routed design
-picture: $(ROUTED_DEF)
-	env QT_QPA_PLATFORM=offscreen INPUT_DEF=$(ROUTED_DEF) OUTPUT_IMAGE=$(CURDIR)/runs/routed.png \
-	  openroad -no_splash -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+# PICTURES
+# The placed layout by unit with its pins and straps, the routed wires by layer, and the global
+# route's congestion. The target reads the files as they stand and never rebuilds them. The
+# congestion map takes each gcell's capacity and usage from the global-route database, which a
+# short session of the router writes out, since only the router reads its own database.
+PICTURE_PLACED_DEF ?= $(PLACED_DEF)
+PICTURE_ROUTED_DEF ?= $(ROUTED_DEF)
+PICTURE_ROUTE_DB ?= $(ROUTE_DIR)/9_global_route.odb
+PICTURE_CONGESTION ?= $(ROUTE_DIR)/9_global_route/congestion.rpt
+PICTURE_RUN ?= $(DESIGN_TOP)
+PICTURE_DIR ?= build/pictures
+PICTURE_ARGS = $(addprefix --lef ,$(GDS_LEFS)) --run "$(PICTURE_RUN)"
+
+pictures:
+	mkdir -p $(PICTURE_DIR)
+	env INPUT_DB=$(PICTURE_ROUTE_DB) OUTPUT_GRID=$(PICTURE_DIR)/congestion_grid.tsv \
+	  $(call run_layout,flow/congestion_grid.tcl,$(PICTURE_DIR)/congestion_grid.log)
+	$(PYTHON_EXE) flow/layout_pictures.py placed --def $(PICTURE_PLACED_DEF) $(PICTURE_ARGS) \
+	  --output $(PICTURE_DIR)/placed.png
+	$(PYTHON_EXE) flow/layout_pictures.py routed --def $(PICTURE_ROUTED_DEF) $(PICTURE_ARGS) \
+	  --output $(PICTURE_DIR)/routed.png
+	$(PYTHON_EXE) flow/layout_pictures.py congestion --def $(PICTURE_PLACED_DEF) $(PICTURE_ARGS) \
+	  --grid $(PICTURE_DIR)/congestion_grid.tsv --report $(PICTURE_CONGESTION) --database $(PICTURE_ROUTE_DB) \
+	  --output $(PICTURE_DIR)/congestion.png
