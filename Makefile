@@ -118,7 +118,9 @@ ROUTE_DIR := build/route
 HANDOFF_DIR := build/handoff
 GDS_DIR := build/gds
 ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_TOP).def
-ROUTE_SCRIPTS := flow/kit.tcl flow/checks.tcl flow/hooks.tcl $(sort $(wildcard tools/hooks/*.tcl)) tools/route_summary.py
+# The layout stages' hooks are named, so that a hook of another script doesn't rebuild the layout.
+LAYOUT_HOOKS := tools/hooks/estimates.tcl tools/hooks/pre_clock_tree.tcl tools/hooks/routed_repair.tcl
+ROUTE_SCRIPTS := flow/kit.tcl flow/checks.tcl flow/hooks.tcl $(LAYOUT_HOOKS) tools/route_summary.py
 
 # A stage may name a check of its log, which must pass for its checkpoint to stand.
 define layout_stage
