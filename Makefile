@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: pin_table formal ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: switch_sim pin_table formal ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -242,6 +242,50 @@ gate_netlist:
 	test -f $(PLACE_DIR)/5_scan_stitch.odb
 	mkdir -p $(GATE_DIR)/stitched
 	$(call write_layout_netlist,$(PLACE_DIR)/5_scan_stitch.odb,$(GATE_DIR)/stitched/pdcch.v)
+
+# SWITCH SIMULATION
+# Both clock switches in each direction in mid-stream, on the routed netlist with the delays of
+# its extracted layout, at SS and then at FF. Each corner's SDF is written in a router session
+# from the routed database and its SPEF. Both corners run even if the first fails, and the
+# report fails if either did. Outside CI.
+# SWITCH_RETIME names the start of a switch enable flop's instance name. The run then takes a
+# copy of the netlist and of the SDF with that flop on the other clock edge, and must fail.
+SWITCH_DB ?= $(ROUTE_DIR)/12_finish.odb
+SWITCH_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+SWITCH_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+SWITCH_DIR ?= build/switch_sim
+SWITCH_CORNERS ?= SS FF
+SWITCH_CASE ?= tests/cases/windows.txt
+SWITCH_SEED ?= 1
+SWITCH_RETIME ?=
+SWITCH_TB := tb/pdcch_tb_pkg.sv tb/pdcch_tb_switch.sv tb/switch/switch_tb.sv
+
+# SS takes the slowest delays of its SDF and FF the fastest.
+switch_sim: THREADS = 4
+switch_sim:
+	rm -rf $(SWITCH_DIR) && mkdir -p $(SWITCH_DIR)
+	status=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  folder=$(SWITCH_DIR)/$$corner; value=max; [ $$corner = FF ] && value=min; \
+	  netlist=$(SWITCH_NETLIST); sdf=$$folder/sdf/$(DESIGN_TOP).sdf; \
+	  ( mkdir -p $$folder/sdf && \
+	    env INPUT_DB=$(SWITCH_DB) INPUT_SPEF=$(SWITCH_SPEF) SDF_CORNER=$$corner OUTPUT_SDF=$$sdf \
+	      $(call run_layout,tb/switch/write_sdf.tcl,$$folder/sdf/write_sdf.log) && \
+	    if [ -n '$(SWITCH_RETIME)' ]; then \
+	      python3 tb/switch/retime_enable.py --netlist $$netlist --sdf $$sdf --flop '$(SWITCH_RETIME)' \
+	        --output-netlist $$folder/sdf/retimed.v --output-sdf $$folder/sdf/retimed.sdf && \
+	      netlist=$$folder/sdf/retimed.v && sdf=$$folder/sdf/retimed.sdf; \
+	    fi && \
+	    python3 tests/gate/prepare.py --netlist $$netlist --switches --folder $$folder && \
+	    python3 tb/switch/gate_tolerance.py --netlist $$netlist --sdf $$sdf --mtm $$value \
+	      --output $$folder/gate_tolerance.svh && \
+	    $(call run_timed_sim,$$folder,switch_tb,$(SWITCH_TB),+corner=$$corner +seed=$(SWITCH_SEED) +case=$(SWITCH_CASE),run,$$sdf,$$value) \
+	  ) || status=1; \
+	done; \
+	python3 tb/switch/report.py --output $(SWITCH_DIR)/switch_sim.rst --netlist $(SWITCH_NETLIST) \
+	  --spef $(SWITCH_SPEF) --database $(SWITCH_DB) $(if $(SWITCH_RETIME),--retimed '$(SWITCH_RETIME)') \
+	  $(addprefix $(SWITCH_DIR)/,$(SWITCH_CORNERS)) || status=1; \
+	exit $$status
 
 # The project's own checks on the routed design: insertion and skew, the scan shift through
 # every chain, the four-state reset, the floorplan, scan and threshold targets, and the IR share
