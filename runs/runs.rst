@@ -92,6 +92,15 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 1
      - 0
      - 289.1 x 222.5
+   * - 9
+     - ce183dc
+     - routed ECO, fill, GDS, sign-off
+     - +38.6 (router's extraction)
+     - 0
+     - +23.9
+     - 2
+     - 0
+     - 289.1 x 222.5
 
 Records
 -------
@@ -118,7 +127,14 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 8: the macro straps on the core grid's lines, and the fourth attempt at the last gcell
   edge over the global route's reserve (*Run 8: macro straps on the core grid's lines*).
 - Run 8: the fourth whole sign-off run (*Fourth whole sign-off run*).
+- Run 9: hold repaired to a margin for the top, with the hold paths by class and the cost of the
+  margin (*Run 9: a hold margin for the top*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
-of run 7*, *Clock tree of run 8*). Each leaves out the 28 flops of the four switch enable chains,
-which run ahead of the switches. The report's corner files list them.
+of run 7*, *Clock tree of run 8*, *Clock tree of run 9*). Each leaves out the 28 flops of the
+four switch enable chains, which run ahead of the switches. The report's corner files list them.
+
+The pictures are of the layout of run 9, drawn by ``make pictures`` from its DEF and global-route
+database: ``placed.png`` (cells by unit, macros, pins and the M5 to M7 straps), ``routed.png``
+(signal wires by layer) and ``congestion.png`` (the global route's usage against capacity per
+gcell, with the edges over the reserve marked).
