@@ -20,7 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: switch_sim pin_table formal ci_function ci_layout ir_share handoff layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,12 +164,79 @@ $(GDS): $(ROUTED_DEF) flow/gds_merge.py
 gds: $(GDS)
 
 # HAND-OFF VIEWS
-# The finishing stage writes the DEF, netlist, SPEF, LEF abstract and each mode's SDC into the
-# hand-off folder, and the GDS joins them. Liberty per corner and the clock latency views are
-# not built yet.
-handoff: $(ROUTED_DEF) $(GDS)
-	cp $(GDS) $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+# The finishing stage writes the DEF, netlist, SPEF and LEF abstract into its hand-off folder.
+# This target joins the GDS, writes each mode's SDC as one self-contained file, the timing
+# model of each mode at each corner, and the clock latency views from the clock report, then
+# reads the SDC and models back in new sessions and compares them with the source constraints.
+# HANDOFF_DB, HANDOFF_FROM, HANDOFF_DEF, HANDOFF_GDS and CLOCK_TABLES can name another layout.
+# The finishing stage's own SDC files in the hand-off folder are replaced.
+HANDOFF_OUT ?= $(HANDOFF_DIR)
+HANDOFF_WORK ?= $(HANDOFF_OUT)_work
+HANDOFF_DB ?= $(ROUTE_DIR)/12_finish.odb
+HANDOFF_FROM ?= $(HANDOFF_DIR)
+HANDOFF_DEF ?= $(ROUTED_DEF)
+HANDOFF_GDS ?= $(GDS)
+CLOCK_TABLES ?= $(CLOCK_REPORT_DIR)
+HANDOFF_THREADS ?= 2
+HANDOFF_MODES := func_a func_b shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_COMMITTED := pdcch.lef $(foreach mode,$(HANDOFF_MODES),pdcch_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),pdcch_$(mode)_$(corner).lib latency/pdcch_$(mode)_$(corner).sdc)) \
+  latency/pdcch_latency.rst pdcch_views.rst
+
+# The sessions of this target take fewer threads than a layout stage, and two run side by side.
+handoff: private THREADS = $(HANDOFF_THREADS)
+handoff: $(HANDOFF_DEF) $(HANDOFF_GDS)
+	test $(CLOCK_TABLES)/clock_SS.tsv -nt $(HANDOFF_DB) -a $(CLOCK_TABLES)/clock_FF.tsv -nt $(HANDOFF_DB) \
+	  || { echo "the clock report in $(CLOCK_TABLES) is missing or older than $(HANDOFF_DB): run make clock_report"; exit 1; }
+	rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK) $(HANDOFF_OUT)/latency
+	for view in pdcch.def pdcch.v pdcch.spef; do \
+	  cmp -s $(HANDOFF_FROM)/$$view $(HANDOFF_OUT)/$$view || cp $(HANDOFF_FROM)/$$view $(HANDOFF_OUT)/ || exit 1; \
+	done
+	cmp -s $(HANDOFF_GDS) $(HANDOFF_OUT)/pdcch.gds || cp $(HANDOFF_GDS) $(HANDOFF_OUT)/pdcch.gds
+	python3 flow/handoff_stamp.py --style hash --line "Abstract of pdcch, written by the finishing stage (flow/finish.tcl)" \
+	  $(HANDOFF_FROM)/pdcch.lef $(HANDOFF_OUT)/pdcch.lef
+
+	env INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_OUT)/pdcch.spef WORK_DIR=$(HANDOFF_WORK) \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc.log)
+	for mode in $(HANDOFF_MODES); do \
+	  python3 flow/handoff_sdc.py --mode $$mode --records $(HANDOFF_WORK)/$$mode.records \
+	    --output $(HANDOFF_OUT)/pdcch_$$mode.sdc || exit 1; \
+	  python3 flow/handoff_sdc.py --mode $$mode --records $(HANDOFF_WORK)/$$mode.records --no-driving-cells \
+	    --output $(HANDOFF_WORK)/pdcch_$${mode}_model.sdc || exit 1; \
+	done
+
+	status=0; pids=; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  ( env VIEW_CORNER=$$corner INPUT_DB=$(HANDOFF_DB) INPUT_SPEF=$(HANDOFF_OUT)/pdcch.spef WORK_DIR=$(HANDOFF_WORK) \
+	    $(call run_layout,flow/handoff_views.tcl,$(HANDOFF_WORK)/views_$$corner.log) ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    python3 flow/handoff_stamp.py --style block --line "Timing model of pdcch in mode $$mode at $$corner, written by flow/handoff_views.tcl" \
+	      $(HANDOFF_WORK)/pdcch_$${mode}_$$corner.lib $(HANDOFF_OUT)/pdcch_$${mode}_$$corner.lib || exit 1; \
+	  done; \
+	done
+	python3 flow/latency_views.py --database $(notdir $(HANDOFF_DB)) --sdc-dir $(HANDOFF_OUT) --output-dir $(HANDOFF_OUT)/latency \
+	  $(CLOCK_TABLES)/clock_SS.tsv $(CLOCK_TABLES)/clock_FF.tsv
+
+	env HANDOFF_OUT=$(HANDOFF_OUT) WORK_DIR=$(HANDOFF_WORK) \
+	  $(call run_layout,flow/handoff_check.tcl,$(HANDOFF_WORK)/check.log)
+	for library in $(HANDOFF_OUT)/pdcch_*_SS.lib $(HANDOFF_OUT)/pdcch_*_FF.lib; do \
+	  env HANDOFF_OUT=$(HANDOFF_OUT) WORK_DIR=$(HANDOFF_WORK) MODEL_LIBRARY=$$library \
+	    sta -no_splash -exit flow/handoff_models.tcl > $(HANDOFF_WORK)/models.log 2>&1 || exit 1; \
+	done
+	python3 flow/handoff_check.py --views $(HANDOFF_OUT) --work $(HANDOFF_WORK) --output $(HANDOFF_WORK)/check.txt > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/check.txt; exit 1; }
+	python3 flow/handoff_list.py --views $(HANDOFF_OUT) --output $(HANDOFF_OUT)/pdcch_views.rst
+	ls -l $(HANDOFF_OUT) $(HANDOFF_OUT)/latency
+
+# The text views of modest size are kept in handoff/, which sign-off holds equal to the built ones.
+handoff_copy:
+	rm -rf handoff && mkdir -p handoff/latency
+	for view in $(HANDOFF_COMMITTED); do cp $(HANDOFF_OUT)/$$view handoff/$$view || exit 1; done
 
 # PIN TABLE
 # The pins of a routed DEF by edge and layer, which the integration notes include. It reads the
@@ -332,15 +399,19 @@ early: $(STITCHED_DEF)
 slack: $(ROUTED_DEF) $(GDS)
 	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
 
-# The whole run on the routed design, then the project's own checks. Each runs even if an
-# earlier one fails, and the target fails if any did. SIGNOFF_RECORD=--record renews the
-# figures in runs/signoff.csv.
+# The clock report and the hand-off views, which sign-off holds equal to the committed copies,
+# then the whole run on the routed design, then the rest of the project's own checks. Each runs
+# even if an earlier one fails, and the target fails if any did. SIGNOFF_RECORD=--record renews
+# the figures in runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 signoff: $(ROUTED_DEF) $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
-	$(MAKE) -k own_checks || status=1; \
+	$(MAKE) clock_report && $(MAKE) handoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  --out build/signoff/full || status=1; \
+	$(MAKE) -k scan_shift_sim reset_sim layout_check ir_share || status=1; \
 	exit $$status
 
 bench:

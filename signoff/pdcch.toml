@@ -185,3 +185,25 @@ reason = "the counts restart at the last result of every CORESET, which has at m
 module = "polar_decoder"
 text = ["if (parent[path] != 3'(path)) begin"]
 reason = "the function is called only by an assertion, and this branch is taken only when that assertion fails"
+
+# HAND-OFF VIEWS
+# The committed copies of make handoff's text views
+[[rebuilt]]
+committed = "handoff/pdcch_*.sdc"
+built = "build/handoff/pdcch_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pdcch_*.lib"
+built = "build/handoff/pdcch_*.lib"
+
+[[rebuilt]]
+committed = "handoff/pdcch.lef"
+built = "build/handoff/pdcch.lef"
+
+[[rebuilt]]
+committed = "handoff/latency/*"
+built = "build/handoff/latency/*"
+
+[[rebuilt]]
+committed = "handoff/pdcch_views.rst"
+built = "build/handoff/pdcch_views.rst"
