@@ -229,9 +229,11 @@ the case that forced it.
      - The planned 50,000 instances do not hold. The decoder alone is about 115,000 cells at
        P = 16, and P cannot shrink below the 16-LLR lane word.
      - medium
-     - The planned size is corrected in the specification to about 160,000 synthesized cells.
-       Nothing was padded or cut.
-     - First synthesis and run 2 of the run table.
+     - The planned size is corrected in the specification to about 160,000 synthesized cells,
+       and the locked cell ceiling to 320,000, twice that size. Nothing was padded or cut.
+       P = 12 and P = 14 were checked against the cycle budgets and neither keeps the 5% margin
+       (Specification, Size).
+     - First synthesis and run 2 of the run table; the size check of the sign-off run of run 9.
    * - C5
      - The decoder decides whole only rate-0 and repetition nodes of up to 16 bits, not the
        single-parity-check, rate-1 and four-bit nodes of the plan.
