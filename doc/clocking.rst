@@ -405,9 +405,15 @@ A reversed select change can stop the clock longer than a plain switch, because 
 travel to the new chain and back. The event-driven run saw stops of up to 20.0 ns in core and
 69.2 ns in rx, edge to edge. The timer error of such a switch grows by the extra stopped time.
 
+The routed netlist of run 9 was also simulated with the delays of its extracted layout, at SS
+and at FF (``make switch_sim``). Each switch changed source in each direction while symbol beats
+streamed in and a DCI waited, and no phase at either gate came below half the faster source's
+period less the measured delay spread (475.5 ps core and 2,009.0 ps rx at SS). Every symbol word
+was written once and every DCI crossed once (run record *Clock switch simulation of run 9*).
+
 These were not run:
 
-* No simulation with cell delays or of a netlist. The models are zero-delay, so a synchronizer's
-  first stage never goes metastable, and its settling time is not covered.
+* No simulation in which a synchronizer's first stage goes metastable. The netlist simulation
+  reports timing checks but keeps the flops' values, so settling time is not covered.
 * No static timing of the paths in the timing table. The constraints carry them.
 * No four-state start of the switches, which cannot resolve (see Power-up).
