@@ -2,7 +2,7 @@ name,figure,value
 pdcch,bench_decode512_cycles,1245
 pdcch,bench_sleep_latency_cycles,2
 pdcch,bench_verdict_cycles,28594
-pdcch,cell_area_um2,25930.7
+pdcch,cell_area_um2,27323.4
 pdcch,core_area_um2,64220.5
 pdcch,die_area_um2,68466.8
 pdcch,excepted_endpoints,1420
@@ -10,7 +10,7 @@ pdcch,exceptions,50
 pdcch,hold_slack_ns,0.008023
 pdcch,max_delays_ns,45.207
 pdcch,period_ns,1
-pdcch,power_mw,148.168
+pdcch,power_mw,148.739
 pdcch,setup_slack_ns,0.042592
 pdcch,synth_cells,161958
 pdcch,timed_endpoints,165891
