@@ -78,7 +78,7 @@ The switch is glitch-free for three reasons:
   that source, which is half its period.
 
 Every high and low phase of a switched clock is therefore at least half the period of the shorter
-source, for sources of 50% duty cycle. We use the token in place of the usual cross-coupling, in
+source, for sources of 50% duty cycle. The token stands in place of the usual cross-coupling, in
 which each chain starts once it sees the other chain's enable low. With that coupling a select
 that changes back during a handover lets the chain being left start again while the other chain
 still has a start in flight, and both enables rise. With a single token this cannot happen.

@@ -163,7 +163,7 @@ LLRs is set up.
      - Any other node, and every node of 32 bits or more. Its children are produced in turn.
 
 Deciding larger rate-0 and repetition nodes whole would save about 70 cycles at N = 512 and
-K = 164. We leave it out, because it needs penalty accumulation over store steps, and the budget
+K = 164. It is left out, because it needs penalty accumulation over store steps, and the budget
 holds without it. A one-bit frozen leaf is a rate-0 node.
 
 Storage
@@ -287,7 +287,7 @@ selection), and the decode length is the cycle count from the handshake (cycle 0
 
 The decode length is one cycle for the handshake, plus the lengths of all steps, plus four.
 The worst K of every mother code length, with the information sets of the rate matching, gives
-these counts. At N = 512 the count is the same for E = 432. We searched every K from 36 to 164
+these counts. At N = 512 the count is the same for E = 432. Every K from 36 to 164 was searched
 for each length with the model.
 
 .. list-table::
@@ -408,11 +408,11 @@ or 96 above, and with the largest K none passes. If any passing path could win, 
 DCI of another UE whose RNTI differs only in these bits. Only a path at the smallest metric may
 therefore pass.
 
-We chose this rule from measurements with the receive-chain model. The transmitter built slots
+The rule was chosen from measurements with the receive-chain model. The transmitter built slots
 with four DCIs each on the 36-RB, two-symbol CORESET of the bench cases, 900 slots at each of
 0, 3, 6, 10, 14 and 20 dB (21,320 DCIs). They went through the DMRS estimate, descrambling, rate
-recovery and the list decoder, and for every DCI we recorded the final metric, syndrome and
-payload of all eight paths. Two gaps above the smallest metric were collected:
+recovery and the list decoder, and for every DCI the final metric, syndrome and
+payload of all eight paths were recorded. Two gaps above the smallest metric were collected:
 
 - (a) the gap of the path with the transmitted payload and RNTI, for every DCI that has this path
   in its list,
@@ -476,7 +476,7 @@ Gap (a) is never above 16, and it is above 0 only at N = 256 and 128 and only at
 Gap (b) goes down to 0 at N = 128 and to 1 at N = 256, where the copies' CRC bits are decided on
 weak sub-channels. The two ranges overlap, so no margin T above the smallest metric separates
 them. At 14 dB, where no DCI needs a margin, a margin of T = 8 would let 157 of 3,544 DCIs pass
-for another RNTI and T = 16 would let 374 pass. We therefore use T = 0. The table compares the
+for another RNTI and T = 16 would let 374 pass. The decoder therefore uses T = 0. The table compares the
 selection before the change (any passing path, smallest metric first) with the rule above.
 A DCI counts as decoded when the winner carries its RNTI and payload, and as passing for another
 RNTI when at least one other RNTI would pass.
@@ -606,7 +606,7 @@ path moved from round to round (penalty sums, the sorter's compare, the crossbar
 processing elements). A draw is a build with another seed of the synthesis, and the worst slack
 moves by 30 ps or so between draws of one RTL. When synthesis aims at 880 to 900 ps, every path
 of the decoder meets the clock by 46 to 82 ps in the same report, for about 2% more cells. The
-60 ps that we keep for wires and placement therefore needs synthesis to aim below the period,
+60 ps kept for wires and placement therefore needs synthesis to aim below the period,
 which the block's synthesis settings do not ask for yet, and even then it is not reached in
 every draw.
 
@@ -655,8 +655,8 @@ The first synthesis of the block with the kit's library gave the decoder 146,586
 blocks, which replace 3,584 copied partial-sum bits (about 17,000 cells), from the arrays of 32
 LLRs in the store instead of registers (2,048 flops and half of the operand selects, about
 12,000 cells, for 147 cycles at N = 512), and from the b operand that leaves the crossbar without
-a holding register (1,024 flops). To find the largest parts left, we synthesized copies of the
-decoder with one part cut out and took the difference in cells.
+a holding register (1,024 flops). To find the largest parts left, copies of the decoder were synthesized
+with one part cut out each, and the differences in cells were taken.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +686,7 @@ both g values, with beta inverting a, saved no cells and lost 30 to 100 ps.
 
 ``PE_COUNT`` stays at 16, because the 16-LLR lane word of the store fixes it and elaboration
 rejects other values. A size at 12 processing elements per path would need a different store
-word, so we did not synthesize one.
+word, so none was synthesized.
 
 Verification
 ~~~~~~~~~~~~
@@ -734,7 +734,7 @@ candidate.
 
 One intermediate RTL widened a complemented LLR before the complement, so a single-bit penalty
 of -1 came out as 1,920. The 57-candidate run passed with it, and the seed 11 run failed on two
-candidates (a pass reported as a failure), so we run the three 317-candidate sets on every
+candidates (a pass reported as a failure), so the three 317-candidate sets run on every
 change of the RTL. The following runs were made on the RTL before the timing and size changes
 and were not repeated.
 

@@ -144,7 +144,7 @@ has no verdict and the receive chain stays awake.
 Estimator
 ~~~~~~~~~
 
-The estimator follows 3GPP TS 38.211, section 7.4.1.3. We assume that the CORESET starts at symbol
+The estimator follows 3GPP TS 38.211, section 7.4.1.3. The estimator assumes that the CORESET starts at symbol
 0 of the slot, so its DMRS uses l = 0 and l = 1. The pilots of RB rb of the CORESET are
 r_l(m) = (a + jb) / sqrt(2) with a = 1 - 2c(2m), b = 1 - 2c(2m + 1) and m = 3 (rb_offset + rb) +
 p for the pilot p = 0, 1, 2 on subcarrier 4p + 1 of the RB. The sequence c has

@@ -297,7 +297,7 @@ Framing
 
 Nodes form a ring on ``clk_ring``, and a node delays the ring by exactly two ring cycles:
 ``ring_out`` carries in cycle t+2 what ``ring_in`` carried in cycle t, or the node's replacement.
-We use two cycles because the node learns from the hop count whether it acts, and the hop count
+The node takes two cycles because the node learns from the hop count whether it acts, and the hop count
 comes one nibble after the command that the acting node replaces.
 
 A frame is 12 nibbles, back to back, first nibble first.

@@ -145,9 +145,9 @@ These survivors remain:
   prefix of the list, because path 0 starts valid and every new path takes its parent's validity
   in rank order. The changed term is read only when paths 1 and i/2 differ in validity with
   i/2 > 1, which needs path 1 invalid and a later path valid. The model held the prefix in all
-  4,800 sorts of 50 decodes, so we take the mutant as equivalent, without a proof.
+  4,800 sorts of 50 decodes, so the mutant is taken as equivalent, without a proof.
 - 15 (ring status acknowledge taken during a capture's confirmation). The ring then skips every
-  other status offer. By our reading its copy is then at most about 200 ns older, inside the
+  other status offer. By this reading its copy is then at most about 200 ns older, inside the
   500 ns that the interface allows a status read, so no test of the interface can tell the two
   apart. This was reasoned, not simulated.
 - 28 (chain A of the rx switch enabling without the token). On a switch from B to A both enables

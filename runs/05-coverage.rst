@@ -2,8 +2,8 @@ Bench coverage
 ==============
 
 The sign-off's coverage check measures the lines and branches of the RTL reached over all twelve
-bench runs together, against 90% of each. We ran it on the cases of commit 0432ee7, added
-directed slots to six of the case files, and ran it again. Both runs used the RTL of that commit
+bench runs together, against 90% of each. It ran on the cases of commit 0432ee7, then
+directed slots were added to six of the case files, and it ran again. Both runs used the RTL of that commit
 unchanged.
 
 .. list-table::
@@ -66,7 +66,7 @@ Five points in the logic stay unreached, and all ROM entries beyond the mask wal
   boundary. That is reachable, but a slot of that length costs about a millisecond of simulation,
   some 15 s of bench time, so it stays unreached.
 
-The first four are unreachable, and we propose these exclusions for ``signoff/pdcch.toml``. The
+The first four are unreachable, and these exclusions are proposed for ``signoff/pdcch.toml``. The
 figures with exclusions in the table come from a copy of the configuration with exactly these
 entries added. The configuration itself does not hold them yet, so the check stays open.
 
@@ -107,7 +107,7 @@ Bench time
 ----------
 
 The new slots add 336 us of simulated time to the twelve runs (1,685 us before, 2,021 us after).
-The machine was shared while we measured, so the two case sets were run back to back with the
+The machine was shared during the measurement, so the two case sets were run back to back with the
 same bench build, four runs at a time.
 
 .. list-table::

@@ -72,7 +72,7 @@ Sign-off checks
        die's 720 windows of 10 um, with the SRAMs as black boxes. 77,053 markers lie in the 13
        rules that stock blocks break too, which are not judged. The deck also wrote markers of a
        few other rules (gate cut, M4 and M5 width, M2 and M3 area), which the check did not
-       count; in the windows we looked at, they sit on the lines where the windows are cut.
+       count; in the windows that were read, they sit on the lines where the windows are cut.
    * - gatesim
      - not finished
      - 85 of 96 runs passed (47 of 48 on the synthesis netlist, 38 of 48 on the routed one),
