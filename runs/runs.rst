@@ -93,11 +93,11 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 0
      - 289.1 x 222.5
    * - 9
-     - ce183dc
-     - routed ECO, fill, GDS, sign-off
-     - +38.6 (router's extraction)
+     - ce183dc, rebuilt at 575c595
+     - routed ECO, fill, GDS, sign-off with the release bars
+     - +38.6 (router's extraction), +48.1 (sign-off)
      - 0
-     - +23.9
+     - +23.9 (router's), +23.0 (sign-off)
      - 2
      - 0
      - 289.1 x 222.5
@@ -129,6 +129,8 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 8: the fourth whole sign-off run (*Fourth whole sign-off run*).
 - Run 9: hold repaired to a margin for the top, with the hold paths by class and the cost of the
   margin (*Run 9: a hold margin for the top*).
+- Run 9: the layout rebuilt from an empty build folder, the record renewed, and the fifth whole
+  sign-off run with the release bars (*Fifth whole sign-off run and release 1.0*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
 of run 7*, *Clock tree of run 8*, *Clock tree of run 9*). Each leaves out the 28 flops of the
