@@ -127,16 +127,16 @@ The requirements' estimate of about 50,000 placed instances does not hold. The d
 alone is about 15,700 flops, and its path-copy selects, processing elements and register-array
 selects come to about 100,000 cells at P = 16. The planned size is therefore corrected to about
 160,000 synthesized cells, and nothing was padded or cut. The locked ceiling is 320,000 cells,
-twice the corrected size. The sign-off of run 8 counts 161,580 cells, buffers and ties aside.
+twice the corrected size. The sign-off of run 9 counts 161,585 cells, buffers and ties aside.
 
 Processing elements per path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 P, the number of processing elements per list path, moves the size more than any other choice.
-The requirements accept 12 to 32. We want the smallest P, which brings the block nearest its
+The requirements accept 12 to 32. The block takes the smallest P, which brings it nearest its
 planned size, for which the decoder keeps 5% of both cycle budgets. A 512-bit candidate may
 therefore take at most 1,425 of its 1,500 cycles, and the decoding of a worst slot at most 30,400
-of the 32,000 cycles to the verdict. We checked whether P = 12 or 14 would do.
+of the 32,000 cycles to the verdict. P = 12 and P = 14 were checked against the model's schedule.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,10 @@ Signals route on M2 to M7 and clock trunks on M5 to M7; nothing is drawn above M
 keeps a quarter of the M2 to M4 tracks for pin access and vias and a tenth of M5 to M7, whose
 straps already take 7% of M6 and M7. The route is accepted when every gcell edge that still exceeds
 the reserve does so by one track and has free tracks left, by the router's own count. After the
-global route, setup and hold are repaired again on the routes' wire estimates. The detailed router
+global route, setup and hold are repaired again on the routes' wire estimates. Hold is repaired at
+FF in every mode to +25 ps on wire estimates, behind the tree and at global route, and to +20 ps on
+extracted wires in the ECO stage, so that a top whose flat timing reads the block's inner hold 4 to
+6 ps worse still finds at least +15 ps. The detailed router
 then routes on the tracks and cures antenna violations, and an ECO stage repairs the last misses on
 extracted wires and routes only the changed nets. The finishing stage fills every gap in the rows
 with decap and filler cells of all three threshold flavours, extracts the parasitics and writes the
@@ -300,3 +303,33 @@ declared once the global route met timing in every mode at both corners, the gat
 reset simulations passed on the placed netlist, and the mutant and coverage checks passed, and CI
 runs the coverage check from then on. A later change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, stated in its commit message.
+
+Release
+-------
+
+Version 1.0 of the block is commit 78ef0b8. Its layout is that of run 9, which the flow rebuilt
+from an empty build folder at commit 575c595 with the same content in every stage; the commits
+between the two changed only documents and the record of figures. The whole sign-off run with the
+release bars gave the verdict ``SIGNOFF PASS`` (run record *Fifth whole sign-off run and release
+1.0*).
+
+The hand-off holds the routed database and its DEF, the GDS, the LEF abstract, the routed netlist,
+the SPEF of the kit's one extraction corner, the self-contained SDC of ``func_a``, ``func_b`` and
+``shift``, a timing model for each mode at SS and at FF, and the clock latency view of each mode
+and corner. ``make handoff`` builds them, and the text views are kept in ``handoff/``. The
+integration notes list them with their sizes and say what the top must provide.
+
+Known limits of this release:
+
+- The global route ends with two gcell edges one track over its reserve, with free tracks on both
+  by the router's count, and the detailed route is clean. The target of no overflow stays open in
+  the pending list, with one edge as the best figure.
+- The SRAM macros have typical timing views only and no drawn layout, so paths through them,
+  their power and the IR drop are estimates, and the GDS holds their outlines and pins.
+- The DRC deck ran on 144 of the die's 720 windows and found no violation there. The other 576
+  windows were not checked, and 77,585 markers in 15 rules that stock blocks break too are not
+  judged.
+- No synchronizer goes metastable in any simulation; their settling rests on the constraints'
+  bounds alone.
+- The timing models leave out the exceptions that end at a port, so ``clk_core_ack`` and
+  ``clk_rx_ack`` read tighter there than in the block's own timing.
