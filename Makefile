@@ -12,6 +12,16 @@ SYNTH_SDC := constraints/func_a.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 KIT_LIBRARIES := $(shell echo 'source flow/kit.tcl; puts [kit_libraries SS]' | tclsh)
 
+# RELEASE LAYOUT
+# Release 1.1 is the frozen layout of release 1.0 with ECO 1 (below). Reports, views, gate-level
+# simulations and sign-off read the release's database unless a variable names another.
+RELEASE_CONFIG := signoff/pdcch_eco1.toml
+RELEASE_DB = $(ECO_FINISH_DB)
+RELEASE_VIEWS = $(ECO_HANDOFF_DIR)
+RELEASE_DEF = $(ECO_ROUTED_DEF)
+RELEASE_GDS = $(ECO_GDS)
+RELEASE_DIR = $(ECO_ROUTE_DIR)
+
 SYNTH_DIR := build/synth
 UNITS_DIR := build/synth_units
 PLACE_DIR := build/place
@@ -20,7 +30,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: hold_margin eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -170,12 +180,12 @@ gds: $(GDS)
 # reads the SDC and models back in new sessions and compares them with the source constraints.
 # HANDOFF_DB, HANDOFF_FROM, HANDOFF_DEF, HANDOFF_GDS and CLOCK_TABLES can name another layout.
 # The finishing stage's own SDC files in the hand-off folder are replaced.
-HANDOFF_OUT ?= $(HANDOFF_DIR)
+HANDOFF_OUT ?= $(RELEASE_VIEWS)
 HANDOFF_WORK ?= $(HANDOFF_OUT)_work
-HANDOFF_DB ?= $(ROUTE_DIR)/12_finish.odb
-HANDOFF_FROM ?= $(HANDOFF_DIR)
-HANDOFF_DEF ?= $(ROUTED_DEF)
-HANDOFF_GDS ?= $(GDS)
+HANDOFF_DB ?= $(RELEASE_DB)
+HANDOFF_FROM ?= $(RELEASE_VIEWS)
+HANDOFF_DEF ?= $(RELEASE_DEF)
+HANDOFF_GDS ?= $(RELEASE_GDS)
 CLOCK_TABLES ?= $(CLOCK_REPORT_DIR)
 HANDOFF_THREADS ?= 2
 HANDOFF_MODES := func_a func_b shift
@@ -241,7 +251,7 @@ handoff_copy:
 # PIN TABLE
 # The pins of a routed DEF by edge and layer, which the integration notes include. It reads the
 # DEF as it stands and never rebuilds it.
-PIN_DEF ?= $(ROUTED_DEF)
+PIN_DEF ?= $(RELEASE_DEF)
 
 pin_table:
 	python3 flow/pin_table.py --def $(PIN_DEF) --output doc/pins.rst
@@ -251,10 +261,10 @@ pin_table:
 # corners run even if the first fails, and the target fails if either did. By default it reads
 # the finished layout with its extracted parasitics; CLOCK_DB and the SPEF variables point it
 # at an earlier stage, which is then timed on estimates.
-CLOCK_DB ?= $(ROUTE_DIR)/12_finish.odb
-CLOCK_SPEF_SS ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-CLOCK_SPEF_FF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-CLOCK_REPORT_DIR ?= $(ROUTE_DIR)/clock_report
+CLOCK_DB ?= $(RELEASE_DB)
+CLOCK_SPEF_SS ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).spef
+CLOCK_SPEF_FF ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).spef
+CLOCK_REPORT_DIR ?= $(RELEASE_DIR)/clock_report
 
 clock_report: $(CLOCK_DB)
 	rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
@@ -271,9 +281,9 @@ clock_report: $(CLOCK_DB)
 # Hold slack at FF in each mode by path class (scan chain, SRAM pins, clock crossings, ordinary
 # logic) and the count of hold buffers, on the finished layout with its extracted parasitics.
 # It reads the layout as it stands and never rebuilds it.
-HOLD_DB ?= $(ROUTE_DIR)/12_finish.odb
-HOLD_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-HOLD_REPORT_DIR ?= $(ROUTE_DIR)/hold_classes
+HOLD_DB ?= $(RELEASE_DB)
+HOLD_SPEF ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).spef
+HOLD_REPORT_DIR ?= $(RELEASE_DIR)/hold_classes
 
 hold_classes:
 	rm -rf $(HOLD_REPORT_DIR) && mkdir -p $(HOLD_REPORT_DIR)
@@ -288,7 +298,7 @@ hold_classes:
 # GATE-LEVEL SIMULATIONS
 # Both run on the routed netlist unless NETLIST names another. The router keeps the chains of
 # the stitch, so the scan shift takes their lengths from the stitch report.
-NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+NETLIST ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).v
 CHAINS ?= $(PLACE_DIR)/5_scan_stitch/scan_chains.txt
 GATE_DIR := build/gate
 GATE_SEED ?= 1
@@ -317,9 +327,9 @@ gate_netlist:
 # report fails if either did. Outside CI.
 # SWITCH_RETIME names the start of a switch enable flop's instance name. The run then takes a
 # copy of the netlist and of the SDF with that flop on the other clock edge, and must fail.
-SWITCH_DB ?= $(ROUTE_DIR)/12_finish.odb
-SWITCH_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-SWITCH_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_TOP).v
+SWITCH_DB ?= $(RELEASE_DB)
+SWITCH_SPEF ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).spef
+SWITCH_NETLIST ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).v
 SWITCH_DIR ?= build/switch_sim
 SWITCH_CORNERS ?= SS FF
 SWITCH_CASE ?= tests/cases/windows.txt
@@ -355,15 +365,20 @@ switch_sim:
 	exit $$status
 
 # The project's own checks on the routed design: insertion and skew, the scan shift through
-# every chain, the four-state reset, the floorplan, scan and threshold targets, and the IR share
-own_checks: clock_report scan_shift_sim reset_sim layout_check ir_share
+# every chain, the four-state reset, the floorplan, scan and threshold targets, the IR share and
+# the hold margin
+own_checks: clock_report scan_shift_sim reset_sim layout_check ir_share hold_margin
 
 # The block's share of the static drop, from the whole sign-off run's figure
 ir_share:
 	python3 flow/ir_share.py --report build/signoff/full/report.json --share 1.5
 
-layout_check: $(ROUTED_DEF) $(PLACE_DIR)/3_scan_swap.def
-	python3 flow/check_floorplan.py --def $(ROUTED_DEF) --floorplan-def $(PLACE_DIR)/3_scan_swap.def --legal
+# The hold margin at FF in every mode that a top's flat timing needs, from the same run
+hold_margin:
+	python3 flow/hold_margin.py --report build/signoff/full/report.json --modes func_a func_b shift --corner FF --margin 0.015
+
+layout_check: $(RELEASE_DEF) $(PLACE_DIR)/3_scan_swap.def
+	python3 flow/check_floorplan.py --def $(RELEASE_DEF) --floorplan-def $(PLACE_DIR)/3_scan_swap.def --legal
 
 # CHECKS
 # The floorplan and scan targets, on the stitched design in CI and on the placed one after it
@@ -396,8 +411,8 @@ early: $(STITCHED_DEF)
 # Between layouts, the routed design's slack and electrical checks alone. A session of the
 # routed design takes several gigabytes, so the routed runs use fewer cores. At seven jobs a
 # whole run peaked at 35 GB.
-slack: $(ROUTED_DEF) $(GDS)
-	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
+slack: $(RELEASE_DEF) $(RELEASE_GDS)
+	signoff run $(RELEASE_CONFIG) --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
 
 # The clock report and the hand-off views, which sign-off holds equal to the committed copies,
 # then the whole run on the routed design, then the rest of the project's own checks. Each runs
@@ -406,16 +421,16 @@ slack: $(ROUTED_DEF) $(GDS)
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
-signoff: $(ROUTED_DEF) $(GDS)
+signoff: $(RELEASE_DEF) $(RELEASE_GDS)
 	status=0; \
 	$(MAKE) clock_report && $(MAKE) handoff || status=1; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 	  --out build/signoff/full || status=1; \
-	$(MAKE) -k scan_shift_sim reset_sim layout_check ir_share || status=1; \
+	$(MAKE) -k scan_shift_sim reset_sim layout_check ir_share hold_margin || status=1; \
 	exit $$status
 
-bench:
-	signoff run signoff/$(DESIGN_TOP).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
+bench: eco_rtl
+	signoff run $(RELEASE_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 model_tests:
 	cd model && python3 -m pytest -q tests
@@ -457,7 +472,7 @@ clean:
 # congestion map takes each gcell's capacity and usage from the global-route database, which a
 # short session of the router writes out, since only the router reads its own database.
 PICTURE_PLACED_DEF ?= $(PLACED_DEF)
-PICTURE_ROUTED_DEF ?= $(ROUTED_DEF)
+PICTURE_ROUTED_DEF ?= $(RELEASE_DEF)
 PICTURE_ROUTE_DB ?= $(ROUTE_DIR)/9_global_route.odb
 PICTURE_CONGESTION ?= $(ROUTE_DIR)/9_global_route/congestion.rpt
 PICTURE_RUN ?= $(DESIGN_TOP)
@@ -475,3 +490,80 @@ pictures:
 	$(PYTHON_EXE) flow/layout_pictures.py congestion --def $(PICTURE_PLACED_DEF) $(PICTURE_ARGS) \
 	  --grid $(PICTURE_DIR)/congestion_grid.tsv --report $(PICTURE_CONGESTION) --database $(PICTURE_ROUTE_DB) \
 	  --output $(PICTURE_DIR)/congestion.png
+
+# ECO 1: PORT GATING AND CORESET SLOT
+# The frozen design keeps its RTL in rtl/ and its layout in build/route. The ECO's RTL is a copy
+# of the sources with eco/ports_slot.patch applied, and synthesis of that copy gives the netlist
+# that the changed database is compared with.
+ECO_DIR := build/eco
+ECO_PATCH := eco/ports_slot.patch
+ECO_SOURCES := $(RTL_FILES) tests/unit/frontend/tb_frontend.sv
+ECO_SRC_DIR := $(ECO_DIR)/src
+ECO_RTL := $(addprefix $(ECO_SRC_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(ECO_DIR)/src.sum: FORCE
+	$(call record_sum,$(ECO_SOURCES) $(ECO_PATCH),)
+$(ECO_SRC_DIR)/rtl/pdcch.sv: $(ECO_DIR)/src.sum
+	rm -rf $(ECO_SRC_DIR) && mkdir -p $(ECO_SRC_DIR)
+	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC_DIR)
+	patch -d $(ECO_SRC_DIR) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+
+$(ECO_SYNTH_DIR)/synth.sum: $(ECO_SRC_DIR)/rtl/pdcch.sv FORCE
+	$(call record_sum,$(ECO_RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS),$(SYNTH_SETTINGS))
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.sum
+	rm -rf $(ECO_SYNTH_DIR)/reports $(ECO_SYNTH_DIR)/stages
+	mkdir -p $(ECO_SYNTH_DIR)/reports
+	$(call run_synthesis,$@,$(ECO_SYNTH_DIR)/reports,$(ECO_SYNTH_DIR)/stages,,$(ECO_RTL))
+
+eco_rtl: $(ECO_SRC_DIR)/rtl/pdcch.sv
+eco_synth: $(ECO_SYNTH_NETLIST)
+
+# The ECO starts from the frozen layout's routed database before fill. The planner compares the
+# new synthesis with that database's netlist and writes the edits, which the ECO stage applies,
+# places and routes; the finishing stage then fills, extracts and writes the views as before.
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_START_DB := $(ROUTE_DIR)/11_eco.odb
+ECO_EDITS := $(ECO_ROUTE_DIR)/edits.tcl
+ECO_START_DEF := $(ECO_ROUTE_DIR)/start.def
+ECO_ROUTED_DEF := $(ECO_ROUTE_DIR)/$(DESIGN_TOP).def
+ECO_FINISH_DB := $(ECO_ROUTE_DIR)/2_finish.odb
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_GDS := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
+# The patch adds five registers and changes the logic of thirteen, and of eight output ports.
+ECO_EXPECT := --expect-registers 18 --expect-ports 8
+
+$(ECO_ROUTE_DIR)/edits.sum: $(ECO_START_DB) $(ECO_SYNTH_NETLIST) FORCE
+	$(call record_sum,$(ECO_START_DB) $(ECO_SYNTH_NETLIST) eco/plan_eco.py eco/netlist.py tools/write_netlist.tcl,$(ECO_EXPECT))
+$(ECO_EDITS): $(ECO_ROUTE_DIR)/edits.sum
+	$(call write_layout_netlist,$(ECO_START_DB),$(ECO_ROUTE_DIR)/start.v)
+	python3 eco/plan_eco.py --synth $(ECO_SYNTH_NETLIST) --layout $(ECO_ROUTE_DIR)/start.v $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(ECO_EXPECT) --output $@ > $(ECO_ROUTE_DIR)/plan.txt || { cat $(ECO_ROUTE_DIR)/plan.txt; exit 1; }
+
+$(ECO_ROUTE_DIR)/1_ports_slot.sum: $(ECO_EDITS) FORCE
+	$(call record_sum,$(ECO_START_DB) $(ECO_EDITS) eco/ports_slot.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS),threads=$(THREADS))
+$(ECO_ROUTE_DIR)/1_ports_slot.odb: $(ECO_ROUTE_DIR)/1_ports_slot.sum
+	rm -rf $(ECO_ROUTE_DIR)/1_ports_slot && mkdir -p $(ECO_ROUTE_DIR)/1_ports_slot
+	env INPUT_DB=$(ECO_START_DB) ECO_EDITS=$(ECO_EDITS) START_DEF=$(ECO_START_DEF) STAGE_DB=$@ \
+	  STAGE_REPORTS=$(ECO_ROUTE_DIR)/1_ports_slot $(call run_layout,eco/ports_slot.tcl,$(ECO_ROUTE_DIR)/1_ports_slot.log)
+$(ECO_START_DEF): $(ECO_ROUTE_DIR)/1_ports_slot.odb
+
+$(ECO_ROUTE_DIR)/2_finish.sum: $(ECO_ROUTE_DIR)/1_ports_slot.odb FORCE
+	$(call record_sum,$(ECO_ROUTE_DIR)/1_ports_slot.odb flow/finish.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS),threads=$(THREADS))
+$(ECO_FINISH_DB): $(ECO_ROUTE_DIR)/2_finish.sum
+	rm -rf $(ECO_ROUTE_DIR)/2_finish && mkdir -p $(ECO_ROUTE_DIR)/2_finish $(ECO_HANDOFF_DIR)
+	env INPUT_DB=$(ECO_ROUTE_DIR)/1_ports_slot.odb STAGE_DB=$@ STAGE_REPORTS=$(ECO_ROUTE_DIR)/2_finish \
+	  STAGE_DEF=$(ECO_ROUTED_DEF) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  $(call run_layout,flow/finish.tcl,$(ECO_ROUTE_DIR)/2_finish.log)
+$(ECO_ROUTED_DEF): $(ECO_FINISH_DB)
+
+$(ECO_GDS): $(ECO_ROUTED_DEF) flow/gds_merge.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_ROUTED_DEF) --top $(DESIGN_TOP) --output $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allow-empty 'fake.*' \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS))
+
+eco_edits: $(ECO_EDITS)
+eco_layout: $(ECO_FINISH_DB)
+eco_gds: $(ECO_GDS)
