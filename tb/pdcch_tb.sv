@@ -112,6 +112,10 @@ module pdcch_tb;
   bit       checks_core = 1'b0;
   bit       checks_rx = 1'b0;
   bit       checks_ring = 1'b0;
+  bit       race_running = 1'b0;
+  bit       pulse_core_watch = 1'b0;
+  bit       pulse_rx_watch = 1'b0;
+  bit       pulse_ring_watch = 1'b0;
 
   task automatic fail(string message);
     if (!failed) begin
@@ -335,7 +339,12 @@ module pdcch_tb;
       if (sym_valid && sym_ready && !checks_rx) begin
         fail("beat handed over before the rx reset had acted");
       end
-      if (sym_valid && sym_ready && spare_offered) begin
+
+      // A beat taken inside a short rx reset is noted and offered again, so that the CORESET
+      // behind it still runs and the later pulses are still judged.
+      if (sym_valid && sym_ready && pulse_rx_watch) begin
+        pulse_miss("rx", $sformatf("beat with sym_first %b handed over", fft_beat[129]));
+      end else if (sym_valid && sym_ready && spare_offered) begin
         spare_offered = 1'b0;
         spare_pending = 1'b0;
         progress();
@@ -426,6 +435,14 @@ module pdcch_tb;
   task automatic receive_dci(bit [159:0] word);
     dcis_received++;
     progress();
+    if (pulse_core_watch) begin
+      pulse_miss("core", $sformatf("DCI word %h taken", word));
+      return;
+    end
+    if (race_running) begin
+      fail($sformatf("DCI %h with slot field %0d from a CORESET of the slot boundary race",
+                     word, word[151:147]));
+    end
     if (expected_dci.size() == 0) begin
       fail($sformatf("DCI %0d not expected: %h", dcis_received, word));
     end else if (word != expected_dci[0]) begin
@@ -1190,6 +1207,541 @@ module pdcch_tb;
     progress();
   endtask
 
+  // SOURCES AND BOUNDARIES AFTER A CASE
+  // Tests that run after a case pick their own sources and drive slot_toggle themselves.
+  int boundaries_made = 0;
+
+  task automatic select_sources(bit core_select, bit rx_select);
+    realtime start;
+    if (clk_core_sel != core_select) begin
+      wake_sources("core");
+      core_select_time = $realtime;
+      clk_core_sel = core_select;
+    end
+    if (clk_rx_sel != rx_select) begin
+      wake_sources("rx");
+      rx_select_time = $realtime;
+      clk_rx_sel = rx_select;
+    end
+    start = $realtime;
+    while (clk_core_ack != core_select || clk_rx_ack != rx_select) begin
+      @(posedge clk_ring);
+      if ($realtime - start > 2.0 * RX_ACK_LIMIT_NS) begin
+        fail("clock switches did not reach the sources of the test");
+      end
+    end
+    #(SWITCH_QUIET_NS);
+    progress();
+  endtask
+
+  task automatic next_boundary(bit [4:0] number);
+    slot_number = number;
+    slot_toggle = ~slot_toggle;
+    boundaries_made++;
+    sleep_rises = 0;
+    wake_rises = 0;
+    fork
+      check_slot_end();
+    join_none
+    progress();
+  endtask
+
+  task automatic settle_writes();
+    realtime due;
+    due = last_write_time + WRITE_TO_BOUNDARY_NS + 2.0 * ring_period;
+    if ($realtime < due) begin
+      #(due - $realtime);
+    end
+  endtask
+
+  // SLOT BOUNDARY RACE
+  // The first beat of a CORESET is handed over a few ns before slot_toggle changes, with a new
+  // set pending. Both outcomes are legal: the CORESET is dropped when the core counted the beat
+  // before the boundary, and decoded whole with the new set otherwise. The beats are random and
+  // pass no CRC, so the candidate count in STAT_VERDICT names the set, and a drop leaves
+  // STAT_VERDICT and sleep_req as they were. The CORESET after each trial must decode normally.
+  localparam bit [31:0] RACE_CTRL = 32'h0000_0003;          // enable, sleep_enable, mu 0
+  localparam bit [31:0] RACE_CORESET = 32'h0000_0064;       // 36 RBs, two symbols
+  localparam bit [31:0] RACE_DMRS = 32'h200C_02B5;
+  localparam bit [31:0] RACE_RNTI = 32'hFFF0_4601;
+  localparam bit [31:0] RACE_SCRAMBLE = 32'h01F5_1D3C;
+  localparam bit [31:0] RACE_CSS_OLD = 32'h0027_0011;       // A = 39, levels 1 and 2
+  localparam bit [31:0] RACE_CSS_NEW = 32'h0027_0001;       // the level 1 candidate alone
+  localparam bit [31:0] RACE_VERDICT_OLD = 32'h0000_0202;   // two decoded, none passed, sleep_req
+  localparam bit [31:0] RACE_VERDICT_NEW = 32'h0000_0102;
+  localparam int        RACE_BEATS = 432;
+  localparam int        RACE_VERDICT_CYCLES = 2000;         // last beat to the old set's verdict
+  localparam real       RACE_SET_LEAD_NS = 1000.0;          // new set written before the boundary
+  localparam real       FOLLOW_NS = 100.0;                  // boundary to the next CORESET
+  localparam real       STATUS_AGE_NS = 500.0;             // status figures lag the core by this
+
+  bit [31:0] noise_state = 32'h1357_9BDF;
+  bit [31:0] race_verdict;
+  int        race_misses = 0;
+  int        race_trials = 0;
+
+  function automatic void queue_noise_coreset(int beats);
+    bit [127:0] data;
+    for (int beat = 0; beat < beats; beat++) begin
+      for (int word = 0; word < 4; word++) begin
+        noise_state = noise_state ^ (noise_state << 13);
+        noise_state = noise_state ^ (noise_state >> 17);
+        noise_state = noise_state ^ (noise_state << 5);
+        data[32 * word +: 32] = noise_state;
+      end
+      fft_queue.push_back({1'(beat == 0), 1'(beat == beats - 1), data});
+    end
+  endfunction
+
+  // Returns once sleep_req has risen, or when the old set's verdict would have come.
+  task automatic race_wait_verdict();
+    wait_beats_handed();
+    for (int cycle = 0; cycle < RACE_VERDICT_CYCLES && sleep_rises == 0; cycle++) begin
+      @(posedge core_clk);
+    end
+    #(STATUS_AGE_NS);
+  endtask
+
+  // The CORESET after a trial, decoded with the old set while the new set is written again
+  task automatic race_follow();
+    next_boundary(5'((slot_number + 5'd1) % 5'd10));
+    #(FOLLOW_NS);
+    queue_noise_coreset(RACE_BEATS);
+    fork
+      ring_write(8'h06, RACE_CSS_NEW);
+      race_wait_verdict();
+    join
+    ring_read(8'h12, race_verdict);
+    if (sleep_rises != 1 || race_verdict != RACE_VERDICT_OLD) begin
+      fail($sformatf("CORESET of slot %0d after the race: STAT_VERDICT %h, sleep_req rises %0d",
+                     slot_number, race_verdict, sleep_rises));
+    end
+  endtask
+
+  task automatic race_trial(string mode, int delay, inout int dropped, inout int decoded);
+    bit [31:0] last_verdict;
+    string     outcome;
+    realtime   start;
+    int        edges;
+
+    // Port open and idle, new set pending long enough
+    last_verdict = race_verdict;
+    start = $realtime;
+    while (!sym_ready || fft_queue.size() != 0) begin
+      @(posedge rx_clk);
+      if ($realtime - start > 100000.0) begin
+        fail("the symbol port did not open for the slot boundary race");
+      end
+    end
+    if ($realtime < last_write_time + RACE_SET_LEAD_NS) begin
+      #(last_write_time + RACE_SET_LEAD_NS - $realtime);
+    end
+
+    // First beat, then the boundary
+    @(posedge rx_clk);
+    queue_noise_coreset(RACE_BEATS);
+    edges = 0;
+    do begin
+      @(posedge rx_clk);
+      edges++;
+      if (edges > 4) begin
+        fail("the first beat of the slot boundary race was not taken");
+      end
+    end while (!(sym_valid && sym_ready && sym_first));
+    #(real'(delay));
+    next_boundary(5'((slot_number + 5'd1) % 5'd10));
+
+    // Outcome
+    fork
+      ring_write(8'h06, RACE_CSS_OLD);
+      race_wait_verdict();
+    join
+    ring_read(8'h12, race_verdict);
+    race_trials++;
+    if (sleep_rises == 0 && race_verdict == last_verdict) begin
+      dropped++;
+    end else if (sleep_rises == 1 && race_verdict == RACE_VERDICT_NEW) begin
+      decoded++;
+    end else begin
+      race_misses++;
+      outcome = $sformatf("STAT_VERDICT %h, sleep_req rises %0d, expected %h and 0 or %h and 1",
+                          race_verdict, sleep_rises, last_verdict, RACE_VERDICT_NEW);
+      $display("MISS slot race %s, first beat %0d ns before the boundary to slot %0d: %s", mode,
+               delay, slot_number, outcome);
+    end
+
+    race_follow();
+  endtask
+
+  task automatic race_sweep(string mode, bit core_select, bit rx_select, int first_ns, int last_ns);
+    int dropped;
+    int decoded;
+    int misses;
+    dropped = 0;
+    decoded = 0;
+    misses = race_misses;
+    select_sources(core_select, rx_select);
+    ring_write(8'h06, RACE_CSS_OLD);
+    settle_writes();
+    race_follow();
+    for (int delay = first_ns; delay <= last_ns; delay++) begin
+      race_trial(mode, delay, dropped, decoded);
+    end
+    $display("slot race %s: first beat %0d to %0d ns before the boundary, %s", mode, first_ns,
+             last_ns, $sformatf("%0d dropped, %0d decoded with the new set, %0d neither", dropped,
+                                decoded, race_misses - misses));
+    if (dropped == 0 || decoded == 0) begin
+      fail($sformatf("slot race %s: the delays did not reach both sides of the boundary", mode));
+    end
+  endtask
+
+  task automatic slot_race();
+    bit [31:0] slots;
+    bit [31:0] words;
+    bit [31:0] value;
+    int        boundaries;
+
+    race_running = 1'b1;
+    fft_gap_percent = 0;
+    ready_percent = 100;
+    stall_until = 0.0;
+    select_sources(1'b0, 1'b0);
+    ring_read(8'h10, slots);
+    ring_read(8'h11, words);
+    boundaries = boundaries_made;
+
+    ring_write(8'h01, RACE_CTRL);
+    ring_write(8'h02, RACE_CORESET);
+    ring_write(8'h03, RACE_DMRS);
+    ring_write(8'h04, RACE_RNTI);
+    ring_write(8'h05, RACE_SCRAMBLE);
+    ring_write(8'h07, 32'h0);
+    ring_write(8'h08, 32'h0);
+    race_sweep("mode A", 1'b0, 1'b0, 3, 10);
+    race_sweep("core B, rx A", 1'b1, 1'b0, 5, 12);
+    race_sweep("mode B", 1'b1, 1'b1, 9, 17);
+
+    // Every boundary counted, no DCI taken
+    #(STATUS_AGE_NS);
+    ring_read(8'h10, value);
+    if (value != slots + 32'(boundaries_made - boundaries)) begin
+      fail($sformatf("STAT_SLOT reads %h after the slot boundary race, expected %h", value,
+                     slots + 32'(boundaries_made - boundaries)));
+    end
+    ring_read(8'h11, value);
+    if (value != words) begin
+      fail($sformatf("STAT_DCI reads %h after the slot boundary race, expected %h", value, words));
+    end
+    race_running = 1'b0;
+    if (race_misses != 0) begin
+      fail($sformatf("slot race: %0d of %0d CORESETs neither dropped nor decoded with the new set",
+                     race_misses, race_trials));
+    end
+  endtask
+
+  // RESET PULSES BETWEEN EDGES
+  // Each reset pin is pulsed low between two rising edges of its domain's clock while its port
+  // offers a transfer, and the port must stay closed until the second rising edge after the pin
+  // rises. The pulses run in mode B, whose 2 ns core period leaves room for a 1 ns pulse. An early
+  // output or transfer is reported and the run goes on, so that every pulse is judged.
+  localparam real PULSE_WAKE_NS = 3000.0;                  // wake time of the disabled slots
+
+  int         pulse_misses = 0;
+  bit [31:0]  replay_config[9];
+  bit [129:0] replay_beats[$];
+  bit [159:0] replay_dcis[$];
+  int         replay_dci_lines[$];
+  bit [4:0]   replay_slot;
+  int         replay_cycles;
+
+  function automatic void pulse_miss(string domain, string what);
+    pulse_misses++;
+    $display("MISS %s reset pulse: %s at %0.3f ns, before the %s reset ended", domain, what,
+             $realtime, domain);
+  endfunction
+
+  always @(posedge dci_valid or posedge sleep_req or posedge sleep_wake) begin
+    if (pulse_core_watch) begin
+      pulse_miss("core", $sformatf("dci_valid %b, sleep_req %b, sleep_wake %b", dci_valid,
+                                   sleep_req, sleep_wake));
+    end
+  end
+
+  always @(posedge sym_ready) begin
+    if (pulse_rx_watch) begin
+      pulse_miss("rx", "sym_ready high");
+    end
+  end
+
+  always @(ring_out) begin
+    if (pulse_ring_watch && ring_out != 4'h0) begin
+      pulse_miss("ring", $sformatf("ring_out %h", ring_out));
+    end
+  end
+
+  // The first slot of the case with a whole CORESET, DCIs and no directive, and the registers
+  // written for it
+  function automatic bit find_replay_slot();
+    bit [31:0] registers[9];
+    bit [31:0] reset_values[9];
+    bit        plain;
+    int        last;
+
+    reset_values = '{32'h0, 32'h0, 32'h6, 32'h2000_0000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    registers = reset_values;
+    for (int index = 0; index < lines.size(); index++) begin
+      if (lines[index].word == "cfg" && lines[index].field[0] <= 8) begin
+        registers[int'(lines[index].field[0])] = lines[index].field[1][31:0];
+      end else if (lines[index].word == "reset" && lines[index].domain == "ring") begin
+        registers = reset_values;
+      end else if (lines[index].word == "slot") begin
+        replay_beats.delete();
+        replay_dcis.delete();
+        replay_dci_lines.delete();
+        replay_cycles = -1;
+        plain = 1'b1;
+        for (last = index + 1; last < lines.size(); last++) begin
+          if (lines[last].word == "slot" || lines[last].word == "end") begin
+            break;
+          end
+          case (lines[last].word)
+            "beat": replay_beats.push_back({lines[last].field[0][0], lines[last].field[1][0],
+                                            lines[last].field[2][127:0]});
+            "dci": begin
+              replay_dcis.push_back(lines[last].field[0]);
+              replay_dci_lines.push_back(lines[last].number);
+            end
+            "cycles": replay_cycles = int'(lines[last].amount);
+            "cfg", "reset", "switch", "stall", "window": plain = 1'b0;
+            default: ;
+          endcase
+        end
+        if (plain && replay_beats.size() != 0 && replay_beats[0][129]
+            && replay_beats[replay_beats.size() - 1][128] && replay_dcis.size() != 0
+            && replay_cycles >= 0) begin
+          replay_config = registers;
+          replay_slot = lines[index].field[1][4:0];
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic write_replay_config(bit [31:0] control, bit [31:0] sleep);
+    ring_write(8'h01, control);
+    for (int address = 2; address <= 7; address++) begin
+      ring_write(8'(address), replay_config[address]);
+    end
+    ring_write(8'h08, sleep);
+  endtask
+
+  // Core pin low from 15% to 65% of a core period after a rising edge, with dci_ready raised
+  // inside the pulse so that a word shown after the pin rises would be taken.
+  task automatic pulse_core(string outputs);
+    realtime fall;
+    @(posedge core_clk);
+    #(0.15 * core_period_now());
+    rst_core_n = 1'b0;
+    fall = $realtime;
+    pulse_core_watch = 1'b1;
+    core_reset_start = $realtime;
+    core_reset_end = 1.0e12;
+    offered = 1'b0;
+    spare_pending = 1'b1;
+    stall_until = $realtime;
+    #(0.5 * core_period_now());
+    rst_core_n = 1'b1;
+    core_reset_end = $realtime;
+    repeat (2) @(posedge core_clk);
+    pulse_core_watch = 1'b0;
+    $display("core reset pulse with %s: pin low %0.3f to %0.3f ns, watched to %0.3f ns", outputs,
+             fall, core_reset_end, $realtime);
+    progress();
+  endtask
+
+  // Rx pin low for 2 ns ending 1 ns before an rx edge, with the first beat of a CORESET offered
+  // from the falling edge before the pulse.
+  task automatic pulse_rx();
+    realtime fall;
+    @(posedge rx_clk);
+    foreach (replay_beats[beat]) begin
+      fft_queue.push_back(replay_beats[beat]);
+    end
+    #(rx_period_now() - 3.0);
+    if (!sym_valid || !sym_ready) begin
+      fail("the symbol port does not offer a transfer before the rx reset pulse");
+    end
+    rst_rx_n = 1'b0;
+    fall = $realtime;
+    pulse_rx_watch = 1'b1;
+    in_coreset = 1'b0;
+    #(2.0);
+    rst_rx_n = 1'b1;
+    repeat (2) @(posedge rx_clk);
+    pulse_rx_watch = 1'b0;
+    $display("rx reset pulse with a beat offered: pin low %0.3f to %0.3f ns, watched to %0.3f ns",
+             fall, fall + 2.0, $realtime);
+    progress();
+  endtask
+
+  // Ring pin low for 4 ns in the first half of a ring cycle while a read frame passes the node.
+  // The ring stays idle across the release, and a read of ID enters in the first ring cycle after
+  // the node's reset has ended.
+  task automatic pulse_ring();
+    bit [47:0] frame;
+    bit [31:0] value;
+    realtime   fall;
+
+    ring_take();
+    frame = {4'hA, 4'h0, 8'h00, 32'h0};
+    for (int nibble = 0; nibble < 9; nibble++) begin
+      @(negedge clk_ring);
+      ring_in = frame[47 - 4 * nibble -: 4];
+    end
+    @(posedge clk_ring);
+    #(0.2 * ring_period);
+    if (ring_out == 4'h0) begin
+      fail("no frame nibble on ring_out before the ring reset pulse");
+    end
+    ring_in = 4'h0;
+    rst_ring_n = 1'b0;
+    fall = $realtime;
+    pulse_ring_watch = 1'b1;
+    ring_node_ready = 1'b0;
+    #(4.0);
+    rst_ring_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+    pulse_ring_watch = 1'b0;
+    $display("ring reset pulse during a frame: pin low %0.3f to %0.3f ns, watched to %0.3f ns",
+             fall, fall + 4.0, $realtime);
+
+    // The frame in the node is lost
+    #(1.0);
+    ring_count = 0;
+    ring_returned.delete();
+    ring_return_cycle.delete();
+    ring_node_ready = 1'b1;
+    ring_send({4'hA, 4'h0, 8'h00, 32'h0});
+    ring_receive(frame);
+    ring_busy = 1'b0;
+    if (frame != {4'hB, 4'h0, 8'h00, 32'h5044_4343}) begin
+      fail($sformatf("first read after the ring reset pulse returned %h", frame));
+    end
+    ring_read(8'h01, value);
+    if (value != 32'h0) begin
+      fail($sformatf("CTRL reads %h after the ring reset pulse", value));
+    end
+  endtask
+
+  task automatic edgeless_resets();
+    bit [31:0] control;
+    bit [31:0] lead;
+    bit [31:0] value;
+    realtime   start;
+    real       limit;
+
+    if (!find_replay_slot()) begin
+      fail("the case has no slot with a whole CORESET and DCIs to replay");
+    end
+    select_sources(1'b1, 1'b1);
+    fft_gap_percent = 0;
+    ready_percent = 100;
+    control = replay_config[1];
+    lead = 32'((control[2] ? 500000 : 1000000) - int'(PULSE_WAKE_NS));
+
+    // DCI WAITING AND SLEEP_REQ
+    // The replayed CORESET's words wait with dci_ready low. The block is then disabled with sleep
+    // enabled, so sleep_req rises just after the next boundary while a word still waits.
+    write_replay_config(control, 32'h0);
+    settle_writes();
+    stall_until = 1.0e15;
+    next_boundary(replay_slot);
+    #(FOLLOW_NS);
+    foreach (replay_beats[beat]) begin
+      fft_queue.push_back(replay_beats[beat]);
+    end
+    wait_beats_handed();
+    repeat (replay_cycles + FRONT_LIMIT_CYCLES) @(posedge core_clk);
+    ring_write(8'h01, (control & ~32'h1) | 32'h2);
+    ring_write(8'h08, lead);
+    settle_writes();
+    next_boundary(5'((replay_slot + 5'd1) % 5'd10));
+    for (int cycle = 0; cycle < 4 * int'(EMPTY_VERDICT_LAST) && !sleep_req; cycle++) begin
+      @(posedge core_clk);
+    end
+    if (!dci_valid || dci_ready || !sleep_req) begin
+      fail($sformatf("before the core reset pulse dci_valid is %b, dci_ready %b and sleep_req %b",
+                     dci_valid, dci_ready, sleep_req));
+    end
+    pulse_core("dci_valid and sleep_req high");
+
+    // The waiting words are lost and the status restarts
+    #(1000.0);
+    ring_read(8'h11, value);
+    if (value != 32'h0) begin
+      fail($sformatf("STAT_DCI reads %h after the core reset pulse", value));
+    end
+    ring_read(8'h10, value);
+    if (value != 32'h0) begin
+      fail($sformatf("STAT_SLOT reads %h after the core reset pulse", value));
+    end
+
+    // SLEEP_WAKE
+    // The ring's set applies at the first boundary after the reset, and the wake time comes
+    // before the set for the replay is written again.
+    next_boundary(5'((slot_number + 5'd1) % 5'd10));
+    start = $realtime;
+    while (!sleep_wake) begin
+      @(posedge core_clk);
+      if ($realtime - start > PULSE_WAKE_NS + 1000.0) begin
+        fail("sleep_wake did not rise in the first slot after the core reset pulse");
+      end
+    end
+    ring_write(8'h01, control);
+    ring_write(8'h08, 32'h0);
+    pulse_core("sleep_wake high");
+
+    // The symbol port takes the spare beat in its first open cycle
+    start = $realtime;
+    while (spare_pending) begin
+      @(posedge rx_clk);
+      if ($realtime - start > 10000.0) begin
+        fail("the symbol port did not open after the core reset pulse");
+      end
+    end
+
+    // RX PULSE
+    // The replayed CORESET's first beat waits through the pulse, and its DCIs must all come back.
+    #(1000.0);
+    settle_writes();
+    next_boundary(replay_slot);
+    foreach (replay_dcis[word]) begin
+      expected_dci.push_back(replay_dcis[word]);
+      expected_line.push_back(replay_dci_lines[word]);
+    end
+    #(FOLLOW_NS);
+    pulse_rx();
+    wait_beats_handed();
+    start = $realtime;
+    limit = 2.0 * core_period_now() * real'(replay_cycles + FRONT_LIMIT_CYCLES);
+    while (expected_dci.size() != 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%0d DCIs of the CORESET after the rx reset pulse never arrived",
+                       expected_dci.size()));
+      end
+    end
+
+    // RING PULSE
+    pulse_ring();
+
+    if (pulse_misses != 0) begin
+      fail($sformatf("%0d outputs or transfers seen inside reset pulses without a clock edge",
+                     pulse_misses));
+    end
+  endtask
+
   // CASE INTERPRETER
   task automatic run_case();
     int        index;
@@ -1296,6 +1848,12 @@ module pdcch_tb;
     #(1000.0);
     if (test_name == "ring_midslot") begin
       status_after_stop();
+    end
+    if ($test$plusargs("slot_race")) begin
+      slot_race();
+    end
+    if ($test$plusargs("edgeless_reset")) begin
+      edgeless_resets();
     end
 
     // Figures
