@@ -159,25 +159,38 @@ Hold window and ports
 ``hold`` (``core_switch_hold``, ``rx_switch_hold``) is a register in the switched domain. The old
 chain's middle select stage flags the coming stop two falling edges before the old enable drops,
 so ``hold`` is set at the rising edge before the last old one, and that last old edge already sees
-it high. A counter then keeps ``hold`` high until W = 8 rising edges of the new clock have seen it,
-so the first transfer can complete at the edge W cycles after the first new edge. W is 8 cycles of
-the new clock in both domains and both directions.
+it high. A counter then keeps ``hold`` high until W = 8 rising edges of the new clock have seen
+it. W is 8 cycles of the new clock in both domains and both directions. Counting the new clock's
+first rising edge as 1, edge W + 1 is the first to see ``hold`` low.
 
-While ``hold`` is high the domain's ports complete no transfer. ``sym_ready`` is low, and
-``dci_valid`` is low with its word kept, rising again after the window. The FFT and the PDSCH
-neighbor follow the same rule with the same W, so each side stays quiet through its own window and
-a word moves exactly once.
+The two ports take ``hold`` in different ways. ``sym_ready_q`` is the ingress's ready register
+gated by ``hold``, so ``sym_ready`` is already low at the last old edge, and the first beat after
+the switch is taken at edge W + 1. ``dci_valid_q`` is registered from ``~hold``, so that no
+half-cycle path from the switch reaches the port. It is still high at the last old edge, where a
+waiting word can be taken, and low after it with the word kept in its output register. It rises
+again with the same word at edge W + 1, so the first word after the switch is taken at edge W + 2
+at the earliest. A transfer at the last old edge is an ordinary handshake that both sides see.
+The FFT and the PDSCH neighbor follow the same rule with the same W, so each side stays quiet
+through its own window and a word moves exactly once.
 
-The handshake outputs also drop with the raw reset pin of their domain, without waiting for an
-edge, so no port takes a transfer once its domain's reset is asserted, even with the clock stopped.
+The port outputs are also gated with the reset pin of their domain and with its synchronized
+reset. Each falls with the pin, without waiting for an edge, so no port takes a transfer once its
+domain's reset is asserted, even with the clock stopped. It stays low until the synchronized
+reset rises at the second edge after the pin's release, also when no clock edge falls inside the
+pulse, because the port registers reset synchronously and keep their value while no edge comes.
+The pin stays in the gate because ``test_mode`` holds the synchronized reset inactive, and the
+outputs must still fall with the pin in test mode.
 
 .. code-block:: text
 
-   sym_ready = sym_ready_q & rst_rx_n
-   dci_valid = dci_valid_q & rst_core_n & ~core_switch_hold
-   ring_out  = ring_out_q & {4{rst_ring_n}}
+   sym_ready_q  =  ready & ~rx_switch_hold
+   dci_valid_q  <= output_valid_next[show_next] & ~core_switch_hold
 
-``sleep_req`` and ``sleep_wake`` drop to 0 with ``rst_core_n`` in the same way.
+   sym_ready    =  sym_ready_q  & rst_rx_n   & rst_rx_sync_n
+   dci_valid    =  dci_valid_q  & rst_core_n & rst_core_sync_n
+   ring_out     =  ring_out_q   & {4{rst_ring_n & rst_ring_sync_n}}
+   sleep_req    =  sleep_req_q  & rst_core_n & rst_core_sync_n
+   sleep_wake   =  sleep_wake_q & rst_core_n & rst_core_sync_n
 
 Power-up
 ~~~~~~~~

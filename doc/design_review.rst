@@ -64,8 +64,9 @@ Limits, errors and mode changes
      - The clock switch waited for a pending DCI transfer, so a neighbor's own switch could freeze
        the clock or lose a DCI.
      - high
-     - The switch is autonomous. Ports complete no transfer from one old edge before the change
-       until W new cycles after it, and the acks report the source in use.
+     - The switch is autonomous, and the acks report the source in use. The rx port completes
+       no transfer from the old clock's last edge to the W-th new edge. The DCI port can still
+       complete one at that last old edge, and none from the first new edge to the (W + 1)-th.
      - Clock switch unit test; core and rx switch bench runs (DCI pending, select flipping back,
        in reset).
    * - L2
@@ -77,10 +78,15 @@ Limits, errors and mode changes
      - Bench run with a reset of each domain alone in mid-traffic and an access in the first
        cycle after it.
    * - L3
-     - Synchronously reset handshake outputs accepted a transfer during reset.
+     - Synchronously reset handshake outputs accepted a transfer during reset, also after a reset
+       pulse with no clock edge in it.
      - medium
-     - ``sym_ready``, ``dci_valid`` and ``ring_out`` drop with the raw asynchronous reset level.
-     - Reset bench run with the reset asserted between edges and with the rx clock stopped.
+     - ``sym_ready``, ``dci_valid``, ``ring_out``, ``sleep_req`` and ``sleep_wake`` are gated with
+       the reset pin and the domain's synchronized reset. Each falls with the pin and stays low
+       until the domain's reset ends. The pin stays in the gate because test mode holds the
+       synchronized reset inactive.
+     - The top-level testbench's resets run, with the reset asserted between edges, with the rx
+       clock stopped, and with a pulse of each reset pin that holds no clock edge.
    * - L4
      - The sleep timer counted core cycles, so a switch in mid-slot moved the wake.
      - medium
@@ -151,8 +157,8 @@ Second reading
      - With ``dci_valid`` held high through a switch, a neighbor whose window ends a cycle earlier
        takes the DCI, and the block offers it again.
      - high
-     - ``dci_valid`` is forced low in the block's own window with its data kept, and raised again
-       after it. The neighbors keep the same rule.
+     - ``dci_valid`` falls at the old clock's last edge in the block's own window with its data
+       kept, and rises again at the window's end. The neighbors keep the same rule.
      - Bench run with the neighbors' windows offset by one cycle in each direction.
    * - R2
      - After a ring-only or core-only reset the held configuration was not transferred when the

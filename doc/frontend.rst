@@ -61,13 +61,16 @@ count. It has three states.
      - ``sym_ready`` is low until the release toggle from the core changes. The count then returns
        to 0 and the ingress opens again.
 
-``sym_ready_q`` is a registered ready ANDed with ``rx_switch_hold``, so no beat is taken in a
+``sym_ready_q`` is a registered ready gated by ``rx_switch_hold``, so no beat is taken in a
 switch window. The ready register is low in reset, for six cycles after every return to the open
-state (the settle time), and while the core is in reset. The top ANDs ``sym_ready_q`` with the
-raw ``rst_rx_n``, so the port drops as soon as the reset pin is asserted.
+state (the settle time), and while the core is in reset. The top ANDs ``sym_ready_q`` with
+``rst_rx_n`` and ``rst_rx_sync_n``, so the port drops as soon as the reset pin is asserted and
+stays low until the synchronized rx reset ends.
 
-A release that arrives before the stream has ended, which happens only when the stream is longer
-than the configured CORESET, is remembered and opens the ingress at ``sym_last``.
+A release that arrives before the stream has ended, which happens when the stream is longer than
+the configured CORESET or when the estimator has dropped a short one, is remembered and opens the
+ingress when the stream ends, at ``sym_last`` or at the 512th beat. The settle time then counts
+from the closing beat.
 
 Crossings
 ~~~~~~~~~
@@ -279,23 +282,31 @@ Hand-over
 ~~~~~~~~~
 
 ``llr_done`` is a one-cycle pulse one cycle after the last word is written, and ``llr_slot`` holds
-the slot number taken at the start of that CORESET until the next ``llr_done``. The sequencer must
-lower ``llr_buffer_free`` in the cycle after ``llr_done`` and raise it when it has gathered every
-candidate. The estimator samples it only before its first word of a CORESET, which comes at least
-40 cycles after the previous ``llr_done``, because the next CORESET must first enter the buffer
-and its Gold generator must warm up.
+the CORESET's slot (``start_slot`` as taken at its start) until the next ``llr_done``. The
+sequencer must lower ``llr_buffer_free`` in the cycle after ``llr_done`` and raise it when it has
+gathered every candidate. The estimator samples it only before its first word of a CORESET,
+which comes at least 40 cycles after the previous ``llr_done``, because the next CORESET must
+first enter the buffer and its Gold generator must warm up.
 
 The symbol buffer is released (``release_toggle`` changes) when the data walker has read the last
 beat and ``queue_room`` from the verdict unit is high. With the DCI queue short of room the
 ingress stays full, and the FFT is held off at the port rather than a CORESET being lost.
 
-A CORESET starts when the estimator, idle, sees a non-zero count. It then takes the configuration
-ports and ``slot_number``, so ``slot_number`` must have moved to the CORESET's slot before its
-first beat, which the FFT's delay of at least one symbol gives. An RB count that is not a
-multiple of 6 from 6 to 36 is rounded down to one (6 at least), so that every bundle is whole and
-the estimator always ends. Should the stream end short of the configured length, the estimator
-would wait for beats that never come. It therefore drops the CORESET, without ``llr_done``, when
-``slot_number`` moves on while beats are still missing, and releases the buffer.
+A CORESET's slot is taken in the top on the ungated core clock. ``start_slot`` follows the current
+slot while no beat is pending and holds it from the edge at which ``beats_pending`` rises. That is
+the edge at which the CORESET makes the core busy, so it is also the edge at which the pending
+configuration set is frozen, and a CORESET's slot and set come from the same side of any
+boundary. The estimator starts a cycle or two later, when, idle, it sees a non-zero count. It
+then takes the configuration ports and ``start_slot``, which gives the CORESET's slot and the slot
+of its DMRS sequence. An RB count that is not a multiple of 6 from 6 to 36 is rounded down to one
+(6 at least), so that every bundle is whole and the estimator always ends.
+
+Should the stream end short of the configured length, the estimator would wait for beats that
+never come. It therefore drops the CORESET, without ``llr_done``, when the current slot
+(``slot_number``) differs from the CORESET's slot while beats are still missing, and releases the
+buffer. A CORESET whose first beat was counted before a boundary and whose beats are not all in
+when the core sees that boundary is dropped in the same way. One whose first beat is counted after
+the boundary is the new slot's and is decoded whole with the set in force after it.
 
 ``busy`` is high in every state but idle, which covers every read, write and output pulse, and
 the waits for count 0 and for the end of the 64 cycles after a core reset. The top gates the
@@ -496,7 +507,11 @@ Ports
    * - ``slot_number``
      - in
      - 5
-     - slot of the current slot boundary
+     - current slot, for the drop of a CORESET whose slot has ended
+   * - ``start_slot``
+     - in
+     - 5
+     - slot in force when the CORESET's first beat was counted
    * - ``beats_written``, ``rx_in_reset``, ``core_active``
      - in
      - 10, 1, 1

@@ -135,13 +135,16 @@ switch:
   switch's enable chains have no reset and can only be cleared by their own source's edges.
   After a switch away from a source, that source must keep running until the ack has moved. A
   stopped source holds the switch where it is.
-- Every port of a switched domain is closed in that domain's switch window, which begins at least
+- The ports of a switched domain close in that domain's switch window, which begins at least
   one rising edge of the old clock before the old clock stops and ends W = 8 cycles of the new
-  clock after its first rising edge. ``sym_ready`` is then low, and ``dci_valid`` is low with its
-  word kept. The FFT and the PDSCH neighbor must close their own side of these ports in their own
-  window with the same W, by holding ``sym_valid`` and ``dci_ready`` low. W in ns is given in the
-  interface (Clock switches), and the time from select to ack in the specification (Switch
-  timing).
+  clock after its first rising edge. ``sym_ready`` is already low at the old clock's last rising
+  edge, and the first beat after the switch is taken at the (W + 1)-th rising edge of the new
+  clock, counting its first edge as 1. A DCI word can still be taken at the old clock's last
+  rising edge. ``dci_valid`` is low after it with its word kept and rises again at the (W + 1)-th
+  edge, so the first word after the switch is taken at the (W + 2)-th edge at the earliest. The
+  FFT and the PDSCH neighbor must close their own side of these ports in their own window with
+  the same W, by holding ``sym_valid`` and ``dci_ready`` low. W in ns is given in the interface
+  (Clock switches), and the time from select to ack in the specification (Switch timing).
 
 The selects are asynchronous, and each copy of the block switches on its own. The ack is the
 only indication that a switch has completed.

@@ -126,9 +126,11 @@ Ports
      - Scan chain outputs, driven low in the RTL until the chains are stitched
 
 Every output is driven from a register of its domain, except that ``sym_ready``, ``dci_valid``,
-``ring_out``, ``sleep_req`` and ``sleep_wake`` are also forced low by their domain's reset pin
-(``rst_rx_n``, ``rst_core_n``, ``rst_ring_n``) without waiting for a clock edge, and ``sym_ready``
-and ``dci_valid`` are held low in their domain's switch window.
+``ring_out``, ``sleep_req`` and ``sleep_wake`` are also gated with their domain's reset pin
+(``rst_rx_n``, ``rst_core_n``, ``rst_ring_n``) and with the domain's synchronized reset. Each of
+them falls with the pin at once, without waiting for a clock edge, and stays low until the
+domain's reset ends (see Resets), also when no clock edge falls while the pin is low. ``sym_ready``
+and ``dci_valid`` are also held low in their domain's switch window (see Clock switches).
 
 Symbol port
 -----------
@@ -164,18 +166,23 @@ Beat transfer
 
 A beat is taken at a rising edge of the rx clock with ``sym_valid`` and ``sym_ready`` both high.
 ``sym_data``, ``sym_first`` and ``sym_last`` are sampled with it. ``sym_ready`` does not depend
-on ``sym_valid``.
+on ``sym_valid``, and ``sym_valid`` may fall before the beat is taken.
 
 * The buffer is open when no CORESET is held. An open buffer takes beats, and the first beat with
   ``sym_first`` starts a CORESET. Beats taken while the buffer is open without ``sym_first`` are
   discarded.
 * Once a CORESET has started, every beat taken is stored in order. ``sym_first`` on a later beat
   of the same CORESET is ignored and the beat is stored as data.
-* The beat with ``sym_last``, or the 512th beat, closes the CORESET. ``sym_ready`` then stays low
-  until the core has read the CORESET and released the buffer, and for 6 rx cycles after the
-  release is seen in the rx domain. A beat after the 512th is never taken into that CORESET.
-* ``sym_ready`` is low during the rx switch window, while ``rst_rx_n`` is low, and while the core
-  domain is in reset as seen from rx.
+* The beat with ``sym_last``, or the 512th beat, closes the CORESET and ends the stream. Every
+  CORESET must end in one of these two ways. A stream that stops without them takes the next
+  CORESET's beats as its own data up to a ``sym_last``, so the next CORESET is lost too.
+* After the closing beat ``sym_ready`` stays low until the core has read the CORESET and released
+  the buffer, and for 6 rx cycles after the later of the release being seen in rx and the closing
+  beat. A release that comes before the stream has ended (a stream longer than the configured
+  CORESET, or a short one that the core has dropped) opens the buffer when the stream ends, at
+  ``sym_last`` or at the 512th beat. A beat after the 512th is never taken into that CORESET.
+* ``sym_ready`` is low during the rx switch window, from the fall of ``rst_rx_n`` until the rx
+  reset ends, and while the core domain is in reset as seen from rx.
 
 The core releases the buffer once the DMRS estimator has read the whole CORESET and the DCI
 queue shows room (see DCI port). The estimator writes a CORESET's soft bits only after the
@@ -216,10 +223,10 @@ Word transfer
 A word is taken at a rising edge of the core clock with ``dci_valid`` and ``dci_ready`` both
 high. ``dci_valid`` does not depend on ``dci_ready``. Once raised, the same word stays on
 ``dci_data`` until it is taken, and ``dci_valid`` falls only when it is taken, in a core switch,
-or with ``rst_core_n``. In a switch, ``dci_valid`` is low from the first rising edge of the core
-clock inside the switch window, so a word can still be taken at that edge, and it rises again
-with the same word at the first rising edge after the window. A word is therefore taken exactly
-once.
+or with ``rst_core_n``. In a core switch the old clock's last rising edge can still take a word.
+``dci_valid`` is then low with its word kept until the (W + 1)-th rising edge of the new clock,
+counting its first edge as 1, so the first word after the switch is taken at the (W + 2)-th edge
+at the earliest. A word is therefore taken exactly once.
 
 Every candidate whose CRC passes with one of the RNTIs gives one DCI word. Words leave in the
 candidate order of the slot: the common search space first, then the UE-specific one; within a
@@ -239,8 +246,15 @@ The slot boundary is the change of ``slot_toggle``, in either direction. ``slot_
 its new value no later than the toggle's change and hold it until the next change. The core
 synchronizes the toggle and samples ``slot_number`` when it sees the change, 2 to 4 core cycles
 after it. A boundary that falls in a switch window or while the core clock is paused is seen
-when the clock runs again. Boundaries while the core is in reset are not seen and not counted.
-Two changes less than 10 core cycles apart are not supported.
+when the clock runs again, and before any beat that came during the pause, so a CORESET whose
+first beat came in the pause is the new slot's. Boundaries while the core is in reset are not
+seen and not counted. Two changes less than 10 core cycles apart are not supported.
+
+A CORESET takes the slot in force when the core counts its first beat (see Registers). The first
+beat of a slot's CORESET must therefore not be taken before the toggle's change, which the FFT's
+delay of at least one symbol gives with a wide margin. A first beat taken sooner can be counted
+before the core sees the boundary, and its CORESET is then the ending slot's (see Where requests
+meet).
 
 At every boundary seen, the core:
 
@@ -253,9 +267,10 @@ Sleep and wake
 --------------
 
 The verdict of a slot is the result of its last candidate. A slot also has a verdict when its
-CORESET yields no candidate, as soon as the sequencer has counted them, and when ``enable`` is 0,
-in which case ``sleep_req`` can rise 5 to 7 core cycles after the toggle's change. A verdict is
-"scheduled" when at least one candidate of the CORESET passed its CRC.
+CORESET yields no candidate, as soon as the sequencer has counted them, and when ``enable`` is 0
+in the set in force after the boundary, in which case ``sleep_req`` can rise 5 to 7 core cycles
+after the toggle's change. A verdict is "scheduled" when at least one candidate of the CORESET
+passed its CRC.
 
 ``sleep_req`` rises when a verdict is not scheduled and all of these hold:
 
@@ -400,8 +415,9 @@ Registers are 32 bits. Undefined bits read as 0 and ignore writes.
    * - 0x12
      - ``STAT_VERDICT``
      - 0x00000000
-     - Of the last verdict: bit 0 scheduled, bit 1 ``sleep_req`` raised, bits 15:8 candidates
-       decoded, bits 23:16 candidates that passed, read only
+     - Of the last verdict: bit 0 scheduled, bit 1 ``sleep_req`` raised by this verdict (0 when
+       ``sleep_req`` was already high, as for a CORESET's verdict in a slot with ``enable`` 0),
+       bits 15:8 candidates decoded, bits 23:16 candidates that passed, read only
 
 A slot decodes at most 36 candidates, of which at most 8 have a mother code of 512, 12 of 256
 and 16 of 128. Candidates beyond these limits, in the order of the DCI port, are skipped.
@@ -417,8 +433,9 @@ at no other time.
 
 A pending set waits while a CORESET is in the core, from its first beat counted in the core
 domain until the result of its last candidate, and it applies at the first boundary that finds
-no CORESET in the core. A CORESET is therefore decoded with one set from its first beat to its
-verdict.
+no CORESET in the core. The CORESET's slot number is taken at the same core edge, the one at which
+its first beat is counted. A CORESET is therefore decoded with one set from its first beat to its
+verdict, and its set and its slot always come from the same side of a boundary.
 
 Status crosses the other way in the same manner. A read of ``STAT_SLOT``, ``STAT_DCI`` or
 ``STAT_VERDICT`` returns the core's figures of at most 500 ns before the read's address nibbles
@@ -460,13 +477,16 @@ ends W = 8 cycles of the new clock after the new clock's first rising edge.
    * - rx, ``clk_rx_b``
      - 65.1
 
-In its window a domain completes no transfer on its ports after the window's first rising edge:
-``sym_ready`` is low, and ``dci_valid`` is low with its word kept. The FFT and the PDSCH neighbor keep the same rule with the same W on
-their own side, holding ``sym_valid`` and ``dci_ready`` low in their own window. Because both sides
-stay quiet in their own windows, a transfer happens only at an edge outside both, and windows
-that are offset by up to W cycles lose and repeat nothing. If the select changes back before a
-switch completes, each stop of a source opens its own window, and the ports stay closed until W
-cycles after the last first edge.
+In its window a domain completes no transfer on its ports after the window's first rising edge,
+which is the old clock's last one. ``sym_ready`` is already low at that edge. A word on the DCI
+port can still be taken there, and ``dci_valid`` is low after it with its word kept, so the first
+word after the switch is taken one edge later than the first beat (see Word transfer). The FFT
+and the PDSCH neighbor keep the same rule with the same W on their own side, holding
+``sym_valid`` and ``dci_ready`` low in their own window. Because both sides stay quiet in their
+own windows, a transfer happens only at an edge that neither window closes, and windows that are
+offset by up to W cycles lose and repeat nothing. If the select changes back before a switch
+completes, each stop of a source opens its own window, and the ports open again as above,
+counting the new clock's edges from the last first edge.
 
 Resets
 ------
@@ -474,8 +494,9 @@ Resets
 Each reset pin is asserted asynchronously and released through a two-flop synchronizer in its
 domain, so a domain's reset ends at the second rising edge of its clock after the pin rises, or
 at the third when the release falls in the first flop's recovery window. The outputs named under
-Ports fall with the pin at once. With ``test_mode`` high the synchronized resets are held
-inactive.
+Ports fall with the pin at once and stay low until the domain's reset ends, also when no clock
+edge falls while the pin is low. With ``test_mode`` high the synchronized resets are held
+inactive, and these outputs then follow the pin alone.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +507,8 @@ inactive.
      - ``rst_rx_n`` alone
      - ``rst_core_n`` alone
    * - Ring port
-     - ``ring_out`` low at once, frames in the node lost, parsing restarts after release
+     - ``ring_out`` low at once and until the node's reset ends, frames in the node lost, parsing
+       restarts after release
      - Not affected
      - Not affected
    * - Registers
@@ -497,10 +519,12 @@ inactive.
    * - Configuration in force
      - Reset values become pending and apply at the next boundary with no CORESET in the core
      - Not affected
-     - Reset values until the first boundary after release, where the ring's set applies
+     - Reset values until the first boundary that comes at least 200 ns after the release, where
+       the ring's set applies. An earlier boundary keeps the reset values or applies the set that
+       the ring offered before the release, which can lack writes made during the reset
    * - Symbol port
      - Not affected
-     - ``sym_ready`` low at once, the CORESET being received is lost
+     - ``sym_ready`` low at once and until the rx reset ends, the CORESET being received is lost
      - ``sym_ready`` low once the core reset is seen in rx, until 64 core cycles and 6 rx cycles
        after release
    * - CORESET in the core
@@ -511,11 +535,12 @@ inactive.
    * - DCI port
      - Not affected
      - Queued words still leave
-     - ``dci_valid`` low at once, queued words lost
+     - ``dci_valid`` low at once and until the core reset ends, queued words lost
    * - Sleep port
      - Not affected
-     - No ``sleep_req`` in the current slot
-     - Both outputs low at once, awake until a verdict after the first boundary after release
+     - No ``sleep_req`` rises in the current slot after the reset, and one already raised stays
+     - Both outputs low at once and until the core reset ends, then awake until a verdict after
+       the first boundary after release
    * - Clock switches
      - Not affected
      - Switch still completes
@@ -542,7 +567,8 @@ Where requests meet
    * - Ring write near a slot boundary
      - The set applies at that boundary if the frame's last nibble entered ``ring_in`` at least
        200 ns before ``slot_toggle`` changed, and at a later boundary if it entered after the
-       change. In between, either, and the set applies whole.
+       change. In between, either, and the set applies whole. The 200 ns count only time in which
+       the core clock runs.
    * - Several writes meant for one boundary
      - All apply together if the last of them meets the 200 ns rule.
    * - Configuration change while a CORESET is decoded
@@ -560,16 +586,20 @@ Where requests meet
    * - ``sym_first`` while a CORESET is open
      - Ignored, and the beat is stored as data of the open CORESET.
    * - Slot boundary during a CORESET
-     - A CORESET whose beats are not all in the core when the core sees the boundary is
-       dropped without a verdict, and its buffer is released. A CORESET already complete keeps
-       the slot number of its start and its set, and its DCIs leave, but its verdict raises no
+     - A CORESET belongs to the slot in which the core counted its first beat. If its beats are
+       not all in the core when the core sees the boundary, it is dropped without a verdict and
+       its buffer is released, also when the core counted its first beat in the same cycle. A
+       CORESET whose first beat is counted after the core has seen the boundary is the new
+       slot's and is decoded whole with the set in force after that boundary. A CORESET already
+       complete keeps its slot number and its set, and its DCIs leave, but its verdict raises no
        ``sleep_req`` once the slot has ended.
    * - Slot boundary and a verdict in one cycle
      - The boundary wins, and the verdict raises no ``sleep_req``.
    * - Wake time and a verdict in one cycle
      - No ``sleep_req``.
    * - Core switch with ``dci_valid`` high
-     - ``dci_valid`` falls in the window and rises again with the same word.
+     - The word can still be taken at the old clock's last rising edge. Otherwise ``dci_valid``
+       falls there and rises again with the same word, as given under Word transfer.
    * - Select flipping back during a switch
      - The switch ends on the select's final value, and the ports stay closed as above.
    * - Status read while the core updates a counter

@@ -379,8 +379,9 @@ Special cases
 ~~~~~~~~~~~~~
 
 - A geometry that 3GPP TS 38.211, section 7.3.2.2, does not allow gives no candidate: ``n_rb``
-  other than 6, 12, ..., 36, L = 3 (code 1, which needs three symbols), and an interleaver whose R
-  does not divide N_REG / L. Codes 3 of L and R are read as 6.
+  other than 6, 12, ..., 36, L = 3 (code 1) with interleaving, which needs three symbols, and an
+  interleaver whose R does not divide N_REG / L. Codes 3 of L and R are read as 6. Without
+  interleaving the L and R codes are ignored.
 - ``cfg_enable`` low gives no candidate.
 - rnti0 = 0 gives Y = 0 in every slot, because the standard assumes a non-zero n_RNTI.
 - A core reset drops the CORESET in progress together with its count and candidates.
