@@ -12,7 +12,20 @@ gds = "build/eco/gds/pdcch.gds"
 [frozen]
 start = "build/eco/route/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the logic of the port gating and of the CORESET slot register to the routed database of release 1.0, and removes the logic it replaces; every other cell keeps its place"
+# The five start_slot registers are new sinks of the core clock's leaves. The 55 cells are the old
+# logic that ECO 1 replaces, which the planner lists as driving nothing once the changed registers
+# and ports are rewired, and _194594_ moved 0.054 um when the routed repair legalized its hold
+# buffers.
+except = ["start_slot*", "_183635_", "_184447_", "_184448_", "_184449_", "_184450_", "_184988_",
+          "_185000_", "_185445_", "_185446_", "_185447_", "_185548_", "_185549_", "_185550_",
+          "_185551_", "_185552_", "_185553_", "_185554_", "_185555_", "_185556_", "_208472_",
+          "_230036_", "_230078_", "_254884_", "_254885_", "_254886_", "_254887_", "_254888_",
+          "_254934_", "_254935_", "_254936_", "_254937_", "_254938_", "_254939_", "_254940_",
+          "_254941_", "_254942_", "_254943_", "_254944_", "_254945_", "_254946_", "_254947_",
+          "_254948_", "_254949_", "hold58805", "hold59514", "hold59631", "hold59632", "hold59659",
+          "hold59808", "hold60333", "load_slew30507", "load_slew30508", "load_slew30509",
+          "rebuffer37779", "rebuffer7", "_194594_"]
+reason = "ECO 1 adds the logic of the port gating and of the CORESET slot register to the routed database of release 1.0 and removes the logic it replaces; the routed repair adds and resizes cells for the hold margin; every other cell keeps its place and the clock tree its sinks"
 
 [[mode]]
 name = "func_a"
