@@ -141,10 +141,10 @@ set_output_delay -clock rx_a -reference_pin [get_pins {u_ingress.buf_wr_data[13]
 # DCI AND SLEEP PORTS
 # Budgets count from the mean clock arrival of the core domain.
 
-set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[22][44]$_DFFE_PP_/CLK}] -max 550 [get_ports {dci_data[*] dci_valid sleep_req sleep_wake}]
-set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[22][44]$_DFFE_PP_/CLK}] -min 0 [get_ports {dci_data[*] dci_valid sleep_req sleep_wake}]
-set_input_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[22][44]$_DFFE_PP_/CLK}] -max 450 [get_ports dci_ready]
-set_input_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[22][44]$_DFFE_PP_/CLK}] -min 0 [get_ports dci_ready]
+set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[8][44]$_DFFE_PP_/CLK}] -max 550 [get_ports {dci_data[*] dci_valid sleep_req sleep_wake}]
+set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[8][44]$_DFFE_PP_/CLK}] -min 0 [get_ports {dci_data[*] dci_valid sleep_req sleep_wake}]
+set_input_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[8][44]$_DFFE_PP_/CLK}] -max 450 [get_ports dci_ready]
+set_input_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[8][44]$_DFFE_PP_/CLK}] -min 0 [get_ports dci_ready]
 
 # RING PORTS
 
@@ -156,8 +156,8 @@ set_output_delay -clock ring -reference_pin [get_pins {u_ring.config_ring[93]$_D
 # SCAN PORTS
 # Nothing outside reads the chain outputs in this mode. They get the tester's 30% share of the
 # core period, as in shift.
-set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[22][44]$_DFFE_PP_/CLK}] -max 300 [get_ports {scan_out[*]}]
-set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[22][44]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[8][44]$_DFFE_PP_/CLK}] -max 300 [get_ports {scan_out[*]}]
+set_output_delay -clock core_a -reference_pin [get_pins {u_decoder.channel[8][44]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # DOMAIN CROSSINGS
