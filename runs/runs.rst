@@ -101,6 +101,15 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 2
      - 0
      - 289.1 x 222.5
+   * - 10
+     - ECO 1 on run 9, de8a2cd
+     - functional ECO, fill, GDS, sign-off
+     - +39.2 (router's extraction)
+     - 0
+     - +23.9 (router's)
+     - 2 (run 9's global route)
+     - 0
+     - 289.1 x 222.5
 
 Records
 -------
@@ -131,12 +140,16 @@ Each record is a page of its own in this folder, named here by its title.
   margin (*Run 9: a hold margin for the top*).
 - Run 9: the layout rebuilt from an empty build folder, the record renewed, and the fifth whole
   sign-off run with the release bars (*Fifth whole sign-off run and release 1.0*).
+- Run 10: ECO 1, the port gating and the CORESET slot register, on the routed database of
+  release 1.0, with the tests that fail on release 1.0 (*Run 10: ECO 1 on the routed database of
+  release 1.0*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
-of run 7*, *Clock tree of run 8*, *Clock tree of run 9*). Each leaves out the 28 flops of the
-four switch enable chains, which run ahead of the switches. The report's corner files list them.
+of run 7*, *Clock tree of run 8*, *Clock tree of run 9*, *Clock tree of run 10*). Each leaves out
+the 28 flops of the four switch enable chains, which run ahead of the switches. The report's
+corner files list them.
 
-The pictures are of the layout of run 9, drawn by ``make pictures`` from its DEF and global-route
-database: ``placed.png`` (cells by unit, macros, pins and the M5 to M7 straps), ``routed.png``
-(signal wires by layer) and ``congestion.png`` (the global route's usage against capacity per
-gcell, with the edges over the reserve marked).
+The pictures are drawn by ``make pictures``: ``placed.png`` (cells by unit, macros, pins and the
+M5 to M7 straps) and ``congestion.png`` (the global route's usage against capacity per gcell,
+with the edges over the reserve marked) from the placement and global route that runs 9 and 10
+share, and ``routed.png`` (signal wires by layer) from the DEF of run 10.
