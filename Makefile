@@ -30,7 +30,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: hold_margin eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: hold_margin eco_logic eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -421,7 +421,7 @@ slack: $(RELEASE_DEF) $(RELEASE_GDS)
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
-signoff: $(RELEASE_DEF) $(RELEASE_GDS)
+signoff: $(RELEASE_DEF) $(RELEASE_GDS) $(ECO_LOGIC_NETLIST)
 	status=0; \
 	$(MAKE) clock_report && $(MAKE) handoff || status=1; \
 	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
@@ -542,7 +542,7 @@ $(ECO_EDITS): $(ECO_ROUTE_DIR)/edits.sum
 	  $(ECO_EXPECT) --output $@ > $(ECO_ROUTE_DIR)/plan.txt || { cat $(ECO_ROUTE_DIR)/plan.txt; exit 1; }
 
 $(ECO_ROUTE_DIR)/1_ports_slot.sum: $(ECO_EDITS) FORCE
-	$(call record_sum,$(ECO_START_DB) $(ECO_EDITS) eco/ports_slot.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS),threads=$(THREADS))
+	$(call record_sum,$(ECO_START_DB) $(ECO_EDITS) eco/ports_slot.tcl eco/edit_commands.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS),threads=$(THREADS))
 $(ECO_ROUTE_DIR)/1_ports_slot.odb: $(ECO_ROUTE_DIR)/1_ports_slot.sum
 	rm -rf $(ECO_ROUTE_DIR)/1_ports_slot && mkdir -p $(ECO_ROUTE_DIR)/1_ports_slot
 	env INPUT_DB=$(ECO_START_DB) ECO_EDITS=$(ECO_EDITS) START_DEF=$(ECO_START_DEF) STAGE_DB=$@ \
@@ -564,6 +564,27 @@ $(ECO_GDS): $(ECO_ROUTED_DEF) flow/gds_merge.py
 	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allow-empty 'fake.*' \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS))
 
+# LOGIC OF THE ECO
+# The same planner, run against the synthesis netlist of release 1.0, gives the netlist of
+# release 1.1 that the changed database is proved equal to. Logic that the patch leaves alone
+# keeps the choices of release 1.0's synthesis there, where the RTL leaves a value open (an
+# indexed part select beyond its vector in states that are never reached), which a new synthesis
+# of the whole RTL may make otherwise. The patched copy's own synthesis stays the reference for
+# what the planner copies.
+ECO_LOGIC_DIR := $(ECO_DIR)/logic
+ECO_LOGIC_EDITS := $(ECO_LOGIC_DIR)/edits.tcl
+ECO_LOGIC_NETLIST := $(ECO_LOGIC_DIR)/$(DESIGN_TOP).v
+
+$(ECO_LOGIC_DIR)/edits.sum: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) FORCE
+	$(call record_sum,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/plan_eco.py eco/netlist.py,$(ECO_EXPECT))
+$(ECO_LOGIC_EDITS): $(ECO_LOGIC_DIR)/edits.sum
+	python3 eco/plan_eco.py --synth $(ECO_SYNTH_NETLIST) --layout $(SYNTH_NETLIST) $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(ECO_EXPECT) --output $@ > $(ECO_LOGIC_DIR)/plan.txt || { cat $(ECO_LOGIC_DIR)/plan.txt; exit 1; }
+$(ECO_LOGIC_NETLIST): $(ECO_LOGIC_EDITS) eco/logic_eco.tcl eco/edit_commands.tcl
+	env DESIGN_TOP=$(DESIGN_TOP) INPUT_NETLIST=$(SYNTH_NETLIST) ECO_EDITS=$(ECO_LOGIC_EDITS) OUTPUT_NETLIST=$@ \
+	  $(call run_layout,eco/logic_eco.tcl,$(ECO_LOGIC_DIR)/logic.log)
+
+eco_logic: $(ECO_LOGIC_NETLIST)
 eco_edits: $(ECO_EDITS)
 eco_layout: $(ECO_FINISH_DB)
 eco_gds: $(ECO_GDS)

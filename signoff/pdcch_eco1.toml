@@ -4,7 +4,12 @@ design = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/pdcch.v"
+# The synthesis netlist of release 1.0 with ECO 1's edits (make eco_logic). The patched RTL's own
+# synthesis chooses otherwise for values that the RTL leaves open in states that are never reached
+# (eight group_values bits of u_sequencer.u_recover, behind an indexed part select past the end of
+# its vector), so the layout, which keeps release 1.0's logic there, can't be proved equal to it
+# register by register. The rtl check still holds the layout to the patched RTL.
+synth = "build/eco/logic/pdcch.v"
 def = "build/eco/route/pdcch.def"
 gds = "build/eco/gds/pdcch.gds"
 
