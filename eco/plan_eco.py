@@ -155,7 +155,10 @@ class Plan:
 
     def _copy_cell(self, cell):
         master, pins = self.synth.cells[cell]
+        # The database keeps the brackets of a flat name escaped, as the netlist reader leaves
+        # them, and a name without the escapes is read back as a bus bit after extraction.
         name = cell if self.synth.is_register(cell) else PREFIX + cell
+        name = name.replace("[", "\\[").replace("]", "\\]")
         if name in self.new_cells:
             return
         connections = {}
