@@ -556,7 +556,9 @@ $(ECO_FINISH_DB): $(ECO_ROUTE_DIR)/2_finish.sum
 	env INPUT_DB=$(ECO_ROUTE_DIR)/1_ports_slot.odb STAGE_DB=$@ STAGE_REPORTS=$(ECO_ROUTE_DIR)/2_finish \
 	  STAGE_DEF=$(ECO_ROUTED_DEF) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  $(call run_layout,flow/finish.tcl,$(ECO_ROUTE_DIR)/2_finish.log)
+# A recipe of its own makes make read the DEF's new date, so that the GDS follows a rebuilt layout.
 $(ECO_ROUTED_DEF): $(ECO_FINISH_DB)
+	@test -f $@
 
 $(ECO_GDS): $(ECO_ROUTED_DEF) flow/gds_merge.py
 	mkdir -p $(@D)
