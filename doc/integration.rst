@@ -7,10 +7,13 @@ with the other copies. These notes give what the top must provide and what the b
 its boundary. What is seen at the ports is in the interface document, and the clock switch and
 reset design is in the specification (Clocks and resets).
 
-Every figure below comes from run 9, the layout of commit ce183dc, and the fifth whole sign-off
-run on it (run record *Fifth whole sign-off run*), unless a row names another source. Runs 8 and
-9 share their synthesis netlist, floorplan, placement and clock tree, and run 9 adds the hold
-margin.
+The block's current layout is run 10, ECO 1 on the routed database of run 9 (Specification,
+Releases). The ECO adds 381 cells and removes 55, and keeps every other cell's place, the pins,
+the outline and the clock tree, so the pins, grid, clock tree and most figures below are those of
+run 9, the layout of commit ce183dc, and of the fifth whole sign-off run on it (run record *Fifth
+whole sign-off run*), unless a row names another source. The clock report of run 10 (run record
+*Clock tree of run 10*) matches that of run 9 within 0.1 ps in every row, and the figures that
+ECO 1 moves are given for run 10.
 
 Pins
 ----
@@ -296,11 +299,12 @@ Hold margin
 -----------
 
 A top's flat timing reads a block's inner hold paths 4 to 6 ps worse than the block's own timing.
-The block therefore aims to keep at least +15 ps of hold slack at FF in every mode, beyond the
-10 ps hold uncertainty, and the flow repairs hold to +20 ps on extracted wires for that aim. The
-sign-off of run 9 reads +23.0 ps at FF in every mode on its own extraction, so a top that reads the
-block's inner hold 6 ps worse still has +17 ps (run record *Fifth whole sign-off run and release
-1.0*). Run 8 was built before that margin and fell short of it.
+The block therefore keeps at least +15 ps of hold slack at FF in every mode, beyond the 10 ps hold
+uncertainty, and the flow repairs hold to +20 ps on extracted wires for it. ``make hold_margin``
+fails when the whole sign-off run reads less than +15 ps at FF in any mode, and ``make signoff``
+runs it. On run 10 the sign-off's timing reads +23.0 ps at FF in every mode,
+on its own extraction, so a top that reads the block's inner hold 6 ps worse still has +17 ps (run
+record *Sign-off runs of ECO 1*). The check has not yet run on a whole run's report of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +485,7 @@ hold one process corner, so one SPEF serves both corners.
   take their place.
 
 The router's database of the finished layout, from which the DEF, the netlist and the SPEF are
-written, is ``build/route/12_finish.odb``. ``make handoff`` reads it and leaves it there. The list
+written, is ``build/eco/route/2_finish.odb`` (``build/route/12_finish.odb`` for release 1.0). ``make handoff`` reads it and leaves it there. The list
 below is written by ``make handoff``. The text views are also committed in
 ``handoff/``, and the sign-off's rebuilt check holds them equal to the built ones.
 
@@ -495,13 +499,15 @@ Known limits and open items
 ---------------------------
 
 - Release 1.0 is commit 78ef0b8, the layout of run 9, with the verdict ``SIGNOFF PASS`` of the
-  whole sign-off run with the release bars.
+  whole sign-off run with the release bars. Release 1.1, ECO 1 on that layout (run 10), is not
+  signed off yet (Specification, Releases).
 - The global route of run 9 ends with two gcell edges one track over its reserve, at the lower
   corner of the west path-LLR column and in the decoder channel east of it (``signoff/pending``).
   The detailed route has no violation, and the block's boundary is not affected.
-- Hold at FF is +23.0 ps in every mode in the sign-off of run 9. A top whose flat timing reads
-  the block's inner hold more than 8 ps worse than the block's own timing falls below the +15 ps
-  aim, and a top that reads it more than 23 ps worse misses hold.
+- Hold at FF is +23.0 ps in every mode in the sign-off's timing of run 10. A top whose flat
+  timing reads the block's inner hold more than 8 ps worse than the block's own timing falls below
+  the +15 ps aim, and a top that reads it more than 23 ps worse misses hold.
+- The five ``start_slot`` registers that ECO 1 adds are on no scan chain.
 - The SRAM macros have typical views only, so their timing is derated by 10% and every path
   through them, and their power, are estimates. The kit has no drawn layout for them, so the GDS
   keeps their LEF outline and pins.

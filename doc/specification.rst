@@ -304,8 +304,8 @@ reset simulations passed on the placed netlist, and the mutant and coverage chec
 runs the coverage check from then on. A later change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, stated in its commit message.
 
-Release
--------
+Releases
+--------
 
 Version 1.0 of the block is commit 78ef0b8. Its layout is that of run 9, which the flow rebuilt
 from an empty build folder at commit 575c595 with the same content in every stage; the commits
@@ -313,13 +313,30 @@ between the two changed only documents and the record of figures. The whole sign
 release bars gave the verdict ``SIGNOFF PASS`` (run record *Fifth whole sign-off run and release
 1.0*).
 
+Version 1.1 mends two defects of 1.0 by an ECO, ECO 1, on the routed database of run 9 before
+fill. A CORESET now takes its slot at the core edge where its first beat makes it busy, the edge
+at which its configuration set is frozen, and the port outputs stay low until their domain's
+reset ends, also after a reset pulse that holds no clock edge. The RTL of 1.0 stays frozen in
+``rtl/``; the change is ``eco/ports_slot.patch``, which the build applies to a copy. The ECO's
+layout is run 10 (run record *Run 10: ECO 1 on the routed database of release 1.0*), and its
+sign-off configuration, ``signoff/pdcch_eco1.toml``, holds the same limits, a frozen table against
+the start database and the hold margin below. Version 1.1 is not signed off yet. A partial
+sign-off run of run 10 passed equiv, rtl, frozen, lvs, electrical, parasitics and slack, and a
+whole run of an earlier build of the same layout, with five register names written otherwise,
+passed the function, logic and DRC checks before it was stopped (run record *Sign-off runs of ECO
+1*). The whole run with the release bars is still to come.
+
+Version 1.1 keeps at least +15 ps of hold slack at FF in every mode inside the block, beyond the
+hold uncertainty, for a top whose flat timing reads the block's inner hold 4 to 6 ps worse.
+``make hold_margin`` holds the sign-off run's figures to it and runs in ``make signoff``.
+
 The hand-off holds the routed database and its DEF, the GDS, the LEF abstract, the routed netlist,
 the SPEF of the kit's one extraction corner, the self-contained SDC of ``func_a``, ``func_b`` and
 ``shift``, a timing model for each mode at SS and at FF, and the clock latency view of each mode
-and corner. ``make handoff`` builds them, and the text views are kept in ``handoff/``. The
-integration notes list them with their sizes and say what the top must provide.
+and corner. ``make handoff`` builds them from the release's layout, and the text views are kept in
+``handoff/``. The integration notes list them with their sizes and say what the top must provide.
 
-Known limits of this release:
+Known limits of version 1.1:
 
 - The global route ends with two gcell edges one track over its reserve, with free tracks on both
   by the router's count, and the detailed route is clean. The target of no overflow stays open in
@@ -333,3 +350,9 @@ Known limits of this release:
   bounds alone.
 - The timing models leave out the exceptions that end at a port, so ``clk_core_ack`` and
   ``clk_rx_ack`` read tighter there than in the block's own timing.
+- The five ``start_slot`` registers that ECO 1 adds are plain flops on no scan chain, so scan
+  neither loads nor observes them.
+- The equivalence check compares the layout with release 1.0's synthesis netlist with the ECO's
+  edits, not with a new synthesis of the patched RTL, because the two syntheses choose
+  differently where the RTL leaves a value open in states that are never reached. The rtl check
+  compares the layout with the patched RTL.

@@ -103,10 +103,10 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 289.1 x 222.5
    * - 10
      - ECO 1 on run 9, de8a2cd
-     - functional ECO, fill, GDS, sign-off
-     - +39.2 (router's extraction)
+     - functional ECO, fill, GDS, partial sign-off
+     - +39.2 (router's extraction), +48.0 (sign-off)
      - 0
-     - +23.9 (router's)
+     - +23.9 (router's), +23.0 (sign-off)
      - 2 (run 9's global route)
      - 0
      - 289.1 x 222.5
@@ -143,6 +143,8 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 10: ECO 1, the port gating and the CORESET slot register, on the routed database of
   release 1.0, with the tests that fail on release 1.0 (*Run 10: ECO 1 on the routed database of
   release 1.0*).
+- Run 10: the sign-off runs of ECO 1, the equivalence and parasitics faults they found, and
+  the checks that passed on the rebuilt layout (*Sign-off runs of ECO 1*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
 of run 7*, *Clock tree of run 8*, *Clock tree of run 9*, *Clock tree of run 10*). Each leaves out
