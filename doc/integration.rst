@@ -304,7 +304,7 @@ uncertainty, and the flow repairs hold to +20 ps on extracted wires for it. ``ma
 fails when the whole sign-off run reads less than +15 ps at FF in any mode, and ``make signoff``
 runs it. On run 10 the sign-off's timing reads +23.0 ps at FF in every mode,
 on its own extraction, so a top that reads the block's inner hold 6 ps worse still has +17 ps (run
-record *Sign-off runs of ECO 1*). The check has not yet run on a whole run's report of run 10.
+record *Sign-off runs of ECO 1*), and ``make hold_margin`` passes on that run's report.
 
 .. list-table::
    :header-rows: 1

@@ -321,7 +321,8 @@ reset ends, also after a reset pulse that holds no clock edge. The RTL of 1.0 st
 layout is run 10 (run record *Run 10: ECO 1 on the routed database of release 1.0*), and its
 sign-off configuration, ``signoff/pdcch_eco1.toml``, holds the same limits, a frozen table against
 the start database and the hold margin below. Version 1.1 is not signed off yet. A partial
-sign-off run of run 10 passed equiv, rtl, frozen, lvs, electrical, parasitics and slack, and a
+sign-off run of run 10 passed equiv, rtl, frozen, lvs, electrical, parasitics, slack, clocks and
+routing, with hold +23.0 ps at FF in every mode, and a
 whole run of an earlier build of the same layout, with five register names written otherwise,
 passed the function, logic and DRC checks before it was stopped (run record *Sign-off runs of ECO
 1*). The whole run with the release bars is still to come.

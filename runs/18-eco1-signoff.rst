@@ -109,6 +109,9 @@ views came out the same.
      - pass
      - 423 s and 1,741 s. Against the patched RTL, 395 of 82,959 compare points rest on 20,000
        random cycles.
+   * - routing, clocks
+     - pass
+     - No open, short or router violation; 4,524 s. Clocks 27 of 27 items.
    * - frozen, lvs, electrical
      - pass
      - The frozen table's exceptions cover the ECO's 56 placement and 5 clock tree changes.
@@ -117,8 +120,14 @@ The setup and hold figures are the worst slacks of the sign-off's own timing rep
 and corner. Against run 9 in the release run of 1.0 (setup +48.1 ps, hold +23.0 ps) they moved by
 0.1 ps.
 
-Not run or not finished on the ECO's layout: the routing and clocks checks of this partial run,
-and power, ir, sdc, constrained, exceptions, goals, record and ``make hold_margin``, which reads a
-whole run's report. The gate-level, bench, coverage, mutant, DRC and crossing checks ran only on
+The run renewed four figures of ``pdcch-eco1`` in ``runs/signoff.csv`` (setup 0.048037 ns, hold
+0.022991 ns, period 1 ns, wire length 1,583,432 um), and ``make hold_margin`` on its report gave::
+
+    hold margin: PASS, func_a at FF +23.0 ps, margin +15.0 ps
+    hold margin: PASS, func_b at FF +23.0 ps, margin +15.0 ps
+    hold margin: PASS, shift at FF +23.0 ps, margin +15.0 ps
+
+Not run on the ECO's layout: power, ir, sdc, constrained, exceptions and goals, and no whole run
+has recorded the other figures of ``pdcch-eco1``. The gate-level, bench, coverage, mutant, DRC and crossing checks ran only on
 the first build of the layout, whose netlist differs in the five register names. The clock switch
 simulation and the hold classes were not run on run 10.

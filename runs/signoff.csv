@@ -15,3 +15,7 @@ pdcch,setup_slack_ns,0.042592
 pdcch,synth_cells,161958
 pdcch,timed_endpoints,165891
 pdcch,wire_length_um,1.57909e+06
+pdcch-eco1,hold_slack_ns,0.022991
+pdcch-eco1,period_ns,1
+pdcch-eco1,setup_slack_ns,0.048037
+pdcch-eco1,wire_length_um,1.58343e+06
