@@ -422,7 +422,10 @@ The routed netlist of run 9 was also simulated with the delays of its extracted 
 and at FF (``make switch_sim``). Each switch changed source in each direction while symbol beats
 streamed in and a DCI waited, and no phase at either gate came below half the faster source's
 period less the measured delay spread (475.5 ps core and 2,009.0 ps rx at SS). Every symbol word
-was written once and every DCI crossed once (run record *Clock switch simulation of run 9*).
+was written once and every DCI crossed once (run record *Clock switch simulation of run 9*). The
+routed netlist of run 10, ECO 1 on that layout, gave the same phases, bounds and counts, with 21
+late timing checks at synchronizers against 20 and none elsewhere (run record *Clock switch
+simulation of run 10*).
 
 These were not run:
 

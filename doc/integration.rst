@@ -302,9 +302,9 @@ A top's flat timing reads a block's inner hold paths 4 to 6 ps worse than the bl
 The block therefore keeps at least +15 ps of hold slack at FF in every mode, beyond the 10 ps hold
 uncertainty, and the flow repairs hold to +20 ps on extracted wires for it. ``make hold_margin``
 fails when the whole sign-off run reads less than +15 ps at FF in any mode, and ``make signoff``
-runs it. On run 10 the sign-off's timing reads +23.0 ps at FF in every mode,
-on its own extraction, so a top that reads the block's inner hold 6 ps worse still has +17 ps (run
-record *Sign-off runs of ECO 1*), and ``make hold_margin`` passes on that run's report.
+runs it. On run 10 the release run's timing reads +23.0 ps at FF in every mode, on its own
+extraction, so a top that reads the block's inner hold 6 ps worse still has +17 ps (run record
+*Sign-off runs of ECO 1*), and ``make hold_margin`` passes on that run's report.
 
 .. list-table::
    :header-rows: 1
@@ -499,8 +499,9 @@ Known limits and open items
 ---------------------------
 
 - Release 1.0 is commit 78ef0b8, the layout of run 9, with the verdict ``SIGNOFF PASS`` of the
-  whole sign-off run with the release bars. Release 1.1, ECO 1 on that layout (run 10), is not
-  signed off yet (Specification, Releases).
+  whole sign-off run with the release bars. Release 1.1 is commit e7a68fb, ECO 1 on that layout
+  (run 10), with the verdict ``SIGNOFF PASS`` of its whole sign-off run with the release bars
+  (Specification, Releases).
 - The global route of run 9 ends with two gcell edges one track over its reserve, at the lower
   corner of the west path-LLR column and in the decoder channel east of it (``signoff/pending``).
   The detailed route has no violation, and the block's boundary is not affected.
@@ -512,8 +513,8 @@ Known limits and open items
   through them, and their power, are estimates. The kit has no drawn layout for them, so the GDS
   keeps their LEF outline and pins.
 - The DRC deck ran on 144 of the die's 720 windows and found no violation there. The other 576
-  windows were not checked, and 77,585 markers in 15 rules that stock blocks break too are not
-  judged.
+  windows were not checked, and 77,609 markers (run 10) in 15 rules that stock blocks break too
+  are not judged.
 - The clock switch simulation of the routed netlist runs with the layout's delays at SS and FF,
   but no synchronizer goes metastable in it, so their settling is covered by the constraints'
   bounds alone. It meets one phase of each switch's sources per seed.

@@ -320,12 +320,11 @@ reset ends, also after a reset pulse that holds no clock edge. The RTL of 1.0 st
 ``rtl/``; the change is ``eco/ports_slot.patch``, which the build applies to a copy. The ECO's
 layout is run 10 (run record *Run 10: ECO 1 on the routed database of release 1.0*), and its
 sign-off configuration, ``signoff/pdcch_eco1.toml``, holds the same limits, a frozen table against
-the start database and the hold margin below. Version 1.1 is not signed off yet. A partial
-sign-off run of run 10 passed equiv, rtl, frozen, lvs, electrical, parasitics, slack, clocks and
-routing, with hold +23.0 ps at FF in every mode, and a
-whole run of an earlier build of the same layout, with five register names written otherwise,
-passed the function, logic and DRC checks before it was stopped (run record *Sign-off runs of ECO
-1*). The whole run with the release bars is still to come.
+the start database and the hold margin below. Version 1.1 is commit e7a68fb. The whole
+sign-off run with the release bars, from a clone whose build folder started empty, gave the
+verdict ``SIGNOFF PASS`` on run 10, with setup +48.0 ps (``func_a``, SS), hold +23.0 ps at FF in
+every mode, 148.75 mW in the workload at TT and an IR drop of 0.93%, and the project's own checks
+after it passed (run record *Sign-off runs of ECO 1*).
 
 Version 1.1 keeps at least +15 ps of hold slack at FF in every mode inside the block, beyond the
 hold uncertainty, for a top whose flat timing reads the block's inner hold 4 to 6 ps worse.
@@ -345,8 +344,8 @@ Known limits of version 1.1:
 - The SRAM macros have typical timing views only and no drawn layout, so paths through them,
   their power and the IR drop are estimates, and the GDS holds their outlines and pins.
 - The DRC deck ran on 144 of the die's 720 windows and found no violation there. The other 576
-  windows were not checked, and 77,585 markers in 15 rules that stock blocks break too are not
-  judged.
+  windows were not checked, and 77,609 markers (run 10) in 15 rules that stock blocks break too
+  are not judged.
 - No synchronizer goes metastable in any simulation; their settling rests on the constraints'
   bounds alone.
 - The timing models leave out the exceptions that end at a port, so ``clk_core_ack`` and

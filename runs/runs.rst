@@ -102,8 +102,8 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 0
      - 289.1 x 222.5
    * - 10
-     - ECO 1 on run 9, de8a2cd
-     - functional ECO, fill, GDS, partial sign-off
+     - ECO 1 on run 9, de8a2cd; names escaped at 44da9a0, rebuilt at 906ec2b
+     - functional ECO, fill, GDS, sign-off with the release bars
      - +39.2 (router's extraction), +48.0 (sign-off)
      - 0
      - +23.9 (router's), +23.0 (sign-off)
@@ -143,13 +143,18 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 10: ECO 1, the port gating and the CORESET slot register, on the routed database of
   release 1.0, with the tests that fail on release 1.0 (*Run 10: ECO 1 on the routed database of
   release 1.0*).
-- Run 10: the sign-off runs of ECO 1, the equivalence and parasitics faults they found, and
-  the checks that passed on the rebuilt layout (*Sign-off runs of ECO 1*).
+- Run 10: the sign-off runs of ECO 1, the equivalence and parasitics faults they found, the
+  record renewed, and the whole run with the release bars from a clean checkout that released
+  1.1 (*Sign-off runs of ECO 1*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
 of run 7*, *Clock tree of run 8*, *Clock tree of run 9*, *Clock tree of run 10*). Each leaves out
 the 28 flops of the four switch enable chains, which run ahead of the switches. The report's
 corner files list them.
+
+The clock switch simulation's table of runs 9 and 10 is kept here too (*Clock switch simulation
+of run 9*, *Clock switch simulation of run 10*), as ``make switch_sim`` wrote it, with the run
+in its title.
 
 The pictures are drawn by ``make pictures``: ``placed.png`` (cells by unit, macros, pins and the
 M5 to M7 straps) and ``congestion.png`` (the global route's usage against capacity per gcell,
