@@ -15,6 +15,16 @@ KIT_LIBRARIES := $(shell echo 'source flow/kit.tcl; puts [kit_libraries SS]' | t
 # RELEASE LAYOUT
 # Release 1.1 is the frozen layout of release 1.0 with ECO 1 (below). Reports, views, gate-level
 # simulations and sign-off read the release's database unless a variable names another.
+# Make expands a rule's prerequisites as it reads the rule, so the ECO's files that the release
+# variables name are defined here, before the first rule that lists them.
+ECO_DIR := build/eco
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_ROUTED_DEF := $(ECO_ROUTE_DIR)/$(DESIGN_TOP).def
+ECO_FINISH_DB := $(ECO_ROUTE_DIR)/2_finish.odb
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_GDS := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
+ECO_LOGIC_DIR := $(ECO_DIR)/logic
+ECO_LOGIC_NETLIST := $(ECO_LOGIC_DIR)/$(DESIGN_TOP).v
 RELEASE_CONFIG := signoff/pdcch_eco1.toml
 RELEASE_DB = $(ECO_FINISH_DB)
 RELEASE_VIEWS = $(ECO_HANDOFF_DIR)
@@ -30,7 +40,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: hold_margin eco_logic eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: makefile_check hold_margin eco_logic eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,12 +153,12 @@ $(ROUTE_DIR)/$(1).odb: $(ROUTE_DIR)/$(1).sum
 	$(if $(4),$$(call $(4),$(ROUTE_DIR)/$(1).log) || { rm -f $$@; exit 1; })
 endef
 
-$(eval $(call layout_stage,7_clock_tree,$(PLACE_DIR)/6_place.odb,clock_tree.tcl))
-$(eval $(call layout_stage,8_clock_repair,$(ROUTE_DIR)/7_clock_tree.odb,clock_repair.tcl))
+$(eval $(call layout_stage,7_clock_tree,$(PLACE_DIR)/6_place.odb,clock_tree.tcl,))
+$(eval $(call layout_stage,8_clock_repair,$(ROUTE_DIR)/7_clock_tree.odb,clock_repair.tcl,))
 $(eval $(call layout_stage,9_global_route,$(ROUTE_DIR)/8_clock_repair.odb,global_route.tcl,check_global_route))
-$(eval $(call layout_stage,10_detail_route,$(ROUTE_DIR)/9_global_route.odb,detail_route.tcl))
-$(eval $(call layout_stage,11_eco,$(ROUTE_DIR)/10_detail_route.odb,eco.tcl))
-$(eval $(call layout_stage,12_finish,$(ROUTE_DIR)/11_eco.odb,finish.tcl))
+$(eval $(call layout_stage,10_detail_route,$(ROUTE_DIR)/9_global_route.odb,detail_route.tcl,))
+$(eval $(call layout_stage,11_eco,$(ROUTE_DIR)/10_detail_route.odb,eco.tcl,))
+$(eval $(call layout_stage,12_finish,$(ROUTE_DIR)/11_eco.odb,finish.tcl,))
 $(ROUTED_DEF): $(ROUTE_DIR)/12_finish.odb
 
 clock_tree: $(ROUTE_DIR)/7_clock_tree.odb
@@ -453,7 +463,22 @@ formal:
 # early run times nine mode and corner sessions at once, then audits the three modes, and the
 # proof of the stitched netlist runs beside it.
 ci:
+	$(MAKE) makefile_check
 	$(MAKE) -j2 ci_function ci_layout
+
+# Make expands a rule's prerequisites as it reads the rule, so a variable defined only further
+# down leaves the rule without them and the target runs on whatever the build folder holds. The
+# check reads the Makefile (or MAKEFILE_CHECKED) with make's warning on undefined variables and
+# fails on any output; reading it builds nothing.
+MAKEFILE_CHECKED ?= Makefile
+makefile_check:
+	@out=$$($(MAKE) --no-print-directory --warn-undefined-variables -f $(MAKEFILE_CHECKED) \
+	  --eval 'makefile_parse: ; @:' makefile_parse 2>&1); status=$$?; \
+	if [ $$status -ne 0 ] || [ -n "$$out" ]; then \
+	  printf '%s\n' "$$out" | head -20; \
+	  echo "makefile check: FAIL, $(MAKEFILE_CHECKED) does not read cleanly (status $$status)"; exit 1; \
+	fi; \
+	echo "makefile check: pass, $(MAKEFILE_CHECKED) reads with no undefined variable"
 
 ci_function:
 	$(MAKE) model_tests
@@ -495,7 +520,6 @@ pictures:
 # The frozen design keeps its RTL in rtl/ and its layout in build/route. The ECO's RTL is a copy
 # of the sources with eco/ports_slot.patch applied, and synthesis of that copy gives the netlist
 # that the changed database is compared with.
-ECO_DIR := build/eco
 ECO_PATCH := eco/ports_slot.patch
 ECO_SOURCES := $(RTL_FILES) tests/unit/frontend/tb_frontend.sv
 ECO_SRC_DIR := $(ECO_DIR)/src
@@ -523,14 +547,9 @@ eco_synth: $(ECO_SYNTH_NETLIST)
 # The ECO starts from the frozen layout's routed database before fill. The planner compares the
 # new synthesis with that database's netlist and writes the edits, which the ECO stage applies,
 # places and routes; the finishing stage then fills, extracts and writes the views as before.
-ECO_ROUTE_DIR := $(ECO_DIR)/route
 ECO_START_DB := $(ROUTE_DIR)/11_eco.odb
 ECO_EDITS := $(ECO_ROUTE_DIR)/edits.tcl
 ECO_START_DEF := $(ECO_ROUTE_DIR)/start.def
-ECO_ROUTED_DEF := $(ECO_ROUTE_DIR)/$(DESIGN_TOP).def
-ECO_FINISH_DB := $(ECO_ROUTE_DIR)/2_finish.odb
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_GDS := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
 # The patch adds five registers and changes the logic of thirteen, and of eight output ports.
 ECO_EXPECT := --expect-registers 18 --expect-ports 8
 
@@ -573,9 +592,7 @@ $(ECO_GDS): $(ECO_ROUTED_DEF) flow/gds_merge.py
 # indexed part select beyond its vector in states that are never reached), which a new synthesis
 # of the whole RTL may make otherwise. The patched copy's own synthesis stays the reference for
 # what the planner copies.
-ECO_LOGIC_DIR := $(ECO_DIR)/logic
 ECO_LOGIC_EDITS := $(ECO_LOGIC_DIR)/edits.tcl
-ECO_LOGIC_NETLIST := $(ECO_LOGIC_DIR)/$(DESIGN_TOP).v
 
 $(ECO_LOGIC_DIR)/edits.sum: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) FORCE
 	$(call record_sum,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/plan_eco.py eco/netlist.py,$(ECO_EXPECT))
