@@ -500,8 +500,9 @@ Known limits and open items
 
 - Release 1.0 is commit 78ef0b8, the layout of run 9, with the verdict ``SIGNOFF PASS`` of the
   whole sign-off run with the release bars. Release 1.1 is commit e7a68fb, ECO 1 on that layout
-  (run 10), with the verdict ``SIGNOFF PASS`` of its whole sign-off run with the release bars
-  (Specification, Releases).
+  (run 10), with the verdict ``SIGNOFF PASS`` of its whole sign-off run with the release bars.
+  Release 1.2 is commit 188e50d, the same layout and views with a build whose ``make signoff``
+  runs from a clean checkout, with the same verdict (Specification, Releases).
 - The global route of run 9 ends with two gcell edges one track over its reserve, at the lower
   corner of the west path-LLR column and in the decoder channel east of it (``signoff/pending``).
   The detailed route has no violation, and the block's boundary is not affected.

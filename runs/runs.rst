@@ -102,7 +102,7 @@ in tracks over its reserve. A record of each run that decided something is besid
      - 0
      - 289.1 x 222.5
    * - 10
-     - ECO 1 on run 9, de8a2cd; names escaped at 44da9a0, rebuilt at 906ec2b
+     - ECO 1 on run 9, de8a2cd; names escaped at 44da9a0, rebuilt at 906ec2b and 188e50d
      - functional ECO, fill, GDS, sign-off with the release bars
      - +39.2 (router's extraction), +48.0 (sign-off)
      - 0
@@ -146,6 +146,9 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 10: the sign-off runs of ECO 1, the equivalence and parasitics faults they found, the
   record renewed, and the whole run with the release bars from a clean checkout that released
   1.1 (*Sign-off runs of ECO 1*).
+- Run 10 again: ``make signoff`` from a clean checkout, which builds the layout before it signs
+  off, with the release bars, and the check that the ``Makefile`` names no undefined variable
+  (*Release 1.2: the sign-off target from a clean checkout*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
 of run 7*, *Clock tree of run 8*, *Clock tree of run 9*, *Clock tree of run 10*). Each leaves out
