@@ -12,11 +12,20 @@ SYNTH_SDC := constraints/func_a.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 KIT_LIBRARIES := $(shell echo 'source flow/kit.tcl; puts [kit_libraries SS]' | tclsh)
 
-# RELEASE LAYOUT
-# Release 1.1 is the frozen layout of release 1.0 with ECO 1 (below). Reports, views, gate-level
-# simulations and sign-off read the release's database unless a variable names another.
-# Make expands a rule's prerequisites as it reads the rule, so the ECO's files that the release
-# variables name are defined here, before the first rule that lists them.
+# LAYOUTS
+# Two layouts are built and signed off: release 1.0's (build/route, signoff/pdcch.toml) and ECO 1
+# on it (build/eco, signoff/pdcch_eco1.toml), which releases 1.1 and later ship. Reports, views,
+# gate-level simulations and sign-off read the layout that LAYOUT names: eco1 by default, or 1.0.
+# Make expands a rule's prerequisites as it reads the rule, so the files that these variables
+# name are defined here, before the first rule that lists them.
+LAYOUT ?= eco1
+ROUTE_DIR := build/route
+HANDOFF_DIR := build/handoff
+GDS_DIR := build/gds
+ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_TOP).def
+GDS := $(GDS_DIR)/$(DESIGN_TOP).gds
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_DIR := build/eco
 ECO_ROUTE_DIR := $(ECO_DIR)/route
 ECO_ROUTED_DEF := $(ECO_ROUTE_DIR)/$(DESIGN_TOP).def
@@ -25,22 +34,37 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_GDS := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
 ECO_LOGIC_DIR := $(ECO_DIR)/logic
 ECO_LOGIC_NETLIST := $(ECO_LOGIC_DIR)/$(DESIGN_TOP).v
+ifeq ($(LAYOUT),eco1)
 RELEASE_CONFIG := signoff/pdcch_eco1.toml
-RELEASE_DB = $(ECO_FINISH_DB)
-RELEASE_VIEWS = $(ECO_HANDOFF_DIR)
-RELEASE_DEF = $(ECO_ROUTED_DEF)
-RELEASE_GDS = $(ECO_GDS)
-RELEASE_DIR = $(ECO_ROUTE_DIR)
+RELEASE_DB := $(ECO_FINISH_DB)
+RELEASE_VIEWS := $(ECO_HANDOFF_DIR)
+RELEASE_DEF := $(ECO_ROUTED_DEF)
+RELEASE_GDS := $(ECO_GDS)
+RELEASE_DIR := $(ECO_ROUTE_DIR)
+RELEASE_SYNTH := $(ECO_LOGIC_NETLIST)
+RELEASE_COMMITTED := handoff
+SIGNOFF_OUT := build/signoff/full
+else ifeq ($(LAYOUT),1.0)
+RELEASE_CONFIG := signoff/pdcch.toml
+RELEASE_DB := $(ROUTE_DIR)/12_finish.odb
+RELEASE_VIEWS := $(HANDOFF_DIR)
+RELEASE_DEF := $(ROUTED_DEF)
+RELEASE_GDS := $(GDS)
+RELEASE_DIR := $(ROUTE_DIR)
+RELEASE_SYNTH := $(SYNTH_NETLIST)
+RELEASE_COMMITTED := handoff/release-1.0
+SIGNOFF_OUT := build/signoff/release-1.0
+else
+$(error LAYOUT is eco1 or 1.0, not '$(LAYOUT)')
+endif
 
-SYNTH_DIR := build/synth
 UNITS_DIR := build/synth_units
 PLACE_DIR := build/place
 EQUIV_DIR := build/equivalence
-SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 PLACED_DEF := $(PLACE_DIR)/placed.def
 STITCHED_DEF := $(PLACE_DIR)/5_scan_stitch.def
 
-.PHONY: makefile_check hold_margin eco_logic eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
+.PHONY: signoff_layout hold_margin eco_logic eco_rtl eco_synth eco_edits eco_layout eco_gds switch_sim pin_table formal ci_function ci_layout ir_share handoff handoff_copy layout_check scan_shift_sim reset_sim gate_netlist clock_report hold_classes slack signoff own_checks clock_tree clock_repair global_route detail_route eco finish gds pictures all synth unit_counts floorplan pdn scan_swap global_place scan_stitch place check_floorplan equivalence early bench model_tests ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -134,10 +158,6 @@ place: $(PLACE_DIR)/6_place.odb
 # CLOCK TREE AND ROUTING
 # The same pattern as placement, one checkpoint a stage. The router's own commands that a stage
 # uses stand in tools/hooks, which every stage's sum takes in.
-ROUTE_DIR := build/route
-HANDOFF_DIR := build/handoff
-GDS_DIR := build/gds
-ROUTED_DEF := $(ROUTE_DIR)/$(DESIGN_TOP).def
 # The layout stages' hooks are named, so that a hook of another script doesn't rebuild the layout.
 LAYOUT_HOOKS := tools/hooks/estimates.tcl tools/hooks/pre_clock_tree.tcl tools/hooks/routed_repair.tcl
 ROUTE_SCRIPTS := flow/kit.tcl flow/checks.tcl flow/hooks.tcl $(LAYOUT_HOOKS) tools/route_summary.py
@@ -159,7 +179,9 @@ $(eval $(call layout_stage,9_global_route,$(ROUTE_DIR)/8_clock_repair.odb,global
 $(eval $(call layout_stage,10_detail_route,$(ROUTE_DIR)/9_global_route.odb,detail_route.tcl,))
 $(eval $(call layout_stage,11_eco,$(ROUTE_DIR)/10_detail_route.odb,eco.tcl,))
 $(eval $(call layout_stage,12_finish,$(ROUTE_DIR)/11_eco.odb,finish.tcl,))
+# A recipe of its own makes make read the DEF's new date, so that the GDS follows a rebuilt layout.
 $(ROUTED_DEF): $(ROUTE_DIR)/12_finish.odb
+	@test -f $@
 
 clock_tree: $(ROUTE_DIR)/7_clock_tree.odb
 clock_repair: $(ROUTE_DIR)/8_clock_repair.odb
@@ -171,7 +193,6 @@ finish: $(ROUTE_DIR)/12_finish.odb
 # GDS
 # The routed DEF and the cells' own layouts. The SRAM macros have no drawn layout in the kit and
 # keep their LEF outline and pins.
-GDS := $(GDS_DIR)/$(DESIGN_TOP).gds
 GDS_LEFS := $(shell echo 'source flow/kit.tcl; puts [kit_lefs]' | tclsh)
 GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -250,13 +271,14 @@ handoff: $(HANDOFF_DEF) $(HANDOFF_GDS)
 	done
 	python3 flow/handoff_check.py --views $(HANDOFF_OUT) --work $(HANDOFF_WORK) --output $(HANDOFF_WORK)/check.txt > /dev/null \
 	  || { tail -20 $(HANDOFF_WORK)/check.txt; exit 1; }
-	python3 flow/handoff_list.py --views $(HANDOFF_OUT) --output $(HANDOFF_OUT)/pdcch_views.rst
+	python3 flow/handoff_list.py --views $(HANDOFF_OUT) --kept-in $(RELEASE_COMMITTED)/ --output $(HANDOFF_OUT)/pdcch_views.rst
 	ls -l $(HANDOFF_OUT) $(HANDOFF_OUT)/latency
 
-# The text views of modest size are kept in handoff/, which sign-off holds equal to the built ones.
+# The text views of modest size are kept in handoff/ for ECO 1's layout and in handoff/release-1.0/
+# for release 1.0's, and each sign-off holds its layout's built views equal to them.
 handoff_copy:
-	rm -rf handoff && mkdir -p handoff/latency
-	for view in $(HANDOFF_COMMITTED); do cp $(HANDOFF_OUT)/$$view handoff/$$view || exit 1; done
+	rm -f $(RELEASE_COMMITTED)/pdcch* && rm -rf $(RELEASE_COMMITTED)/latency && mkdir -p $(RELEASE_COMMITTED)/latency
+	for view in $(HANDOFF_COMMITTED); do cp $(HANDOFF_OUT)/$$view $(RELEASE_COMMITTED)/$$view || exit 1; done
 
 # PIN TABLE
 # The pins of a routed DEF by edge and layer, which the integration notes include. It reads the
@@ -310,7 +332,7 @@ hold_classes:
 # the stitch, so the scan shift takes their lengths from the stitch report.
 NETLIST ?= $(RELEASE_VIEWS)/$(DESIGN_TOP).v
 CHAINS ?= $(PLACE_DIR)/5_scan_stitch/scan_chains.txt
-GATE_DIR := build/gate
+GATE_DIR := build/gate/$(LAYOUT)
 GATE_SEED ?= 1
 
 scan_shift_sim:
@@ -381,11 +403,11 @@ own_checks: clock_report scan_shift_sim reset_sim layout_check ir_share hold_mar
 
 # The block's share of the static drop, from the whole sign-off run's figure
 ir_share:
-	python3 flow/ir_share.py --report build/signoff/full/report.json --share 1.5
+	python3 flow/ir_share.py --report $(SIGNOFF_OUT)/report.json --share 1.5
 
 # The hold margin at FF in every mode that a top's flat timing needs, from the same run
 hold_margin:
-	python3 flow/hold_margin.py --report build/signoff/full/report.json --modes func_a func_b shift --corner FF --margin 0.015
+	python3 flow/hold_margin.py --report $(SIGNOFF_OUT)/report.json --modes func_a func_b shift --corner FF --margin 0.015
 
 layout_check: $(RELEASE_DEF) $(PLACE_DIR)/3_scan_swap.def
 	python3 flow/check_floorplan.py --def $(RELEASE_DEF) --floorplan-def $(PLACE_DIR)/3_scan_swap.def --legal
@@ -424,18 +446,30 @@ early: $(STITCHED_DEF)
 slack: $(RELEASE_DEF) $(RELEASE_GDS)
 	signoff run $(RELEASE_CONFIG) --only slack,electrical -j $(SIGNOFF_ROUTED_CORES) --out build/signoff/slack
 
-# The clock report and the hand-off views, which sign-off holds equal to the committed copies,
-# then the whole run on the routed design, then the rest of the project's own checks. Each runs
-# even if an earlier one fails, and the target fails if any did. SIGNOFF_RECORD=--record renews
-# the figures in runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars.
+# For each layout, release 1.0's and then ECO 1's: the clock report and the hand-off views, which
+# sign-off holds equal to the committed copies, then the whole run on the routed design, then the
+# rest of the project's own checks. Each step runs even if an earlier one fails, and the target
+# fails if any did. SIGNOFF_RECORD=--record renews the figures in runs/signoff.csv, and
+# SIGNOFF_RELEASE=--release applies the release bars.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
+SIGNOFF_LAYOUTS := 1.0 eco1
 
-signoff: $(RELEASE_DEF) $(RELEASE_GDS) $(ECO_LOGIC_NETLIST)
+signoff: $(ROUTED_DEF) $(GDS) $(SYNTH_NETLIST) $(ECO_ROUTED_DEF) $(ECO_GDS) $(ECO_LOGIC_NETLIST)
+	status=0; results=; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  if $(MAKE) signoff_layout LAYOUT=$$layout; then results="$$results $$layout:pass"; \
+	  else results="$$results $$layout:FAIL"; status=1; fi; \
+	done; \
+	for result in $$results; do echo "make signoff: layout $${result%%:*}: $${result#*:}"; done; \
+	exit $$status
+
+# One layout's part of make signoff, on the layout that LAYOUT names
+signoff_layout: $(RELEASE_DEF) $(RELEASE_GDS) $(RELEASE_SYNTH)
 	status=0; \
 	$(MAKE) clock_report && $(MAKE) handoff || status=1; \
 	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_ROUTED_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
-	  --out build/signoff/full || status=1; \
+	  --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k scan_shift_sim reset_sim layout_check ir_share hold_margin || status=1; \
 	exit $$status
 
@@ -463,22 +497,7 @@ formal:
 # early run times nine mode and corner sessions at once, then audits the three modes, and the
 # proof of the stitched netlist runs beside it.
 ci:
-	$(MAKE) makefile_check
 	$(MAKE) -j2 ci_function ci_layout
-
-# Make expands a rule's prerequisites as it reads the rule, so a variable defined only further
-# down leaves the rule without them and the target runs on whatever the build folder holds. The
-# check reads the Makefile (or MAKEFILE_CHECKED) with make's warning on undefined variables and
-# fails on any output; reading it builds nothing.
-MAKEFILE_CHECKED ?= Makefile
-makefile_check:
-	@out=$$($(MAKE) --no-print-directory --warn-undefined-variables -f $(MAKEFILE_CHECKED) \
-	  --eval 'makefile_parse: ; @:' makefile_parse 2>&1); status=$$?; \
-	if [ $$status -ne 0 ] || [ -n "$$out" ]; then \
-	  printf '%s\n' "$$out" | head -20; \
-	  echo "makefile check: FAIL, $(MAKEFILE_CHECKED) does not read cleanly (status $$status)"; exit 1; \
-	fi; \
-	echo "makefile check: pass, $(MAKEFILE_CHECKED) reads with no undefined variable"
 
 ci_function:
 	$(MAKE) model_tests

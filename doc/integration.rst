@@ -485,9 +485,10 @@ hold one process corner, so one SPEF serves both corners.
   take their place.
 
 The router's database of the finished layout, from which the DEF, the netlist and the SPEF are
-written, is ``build/eco/route/2_finish.odb`` (``build/route/12_finish.odb`` for release 1.0). ``make handoff`` reads it and leaves it there. The list
-below is written by ``make handoff``. The text views are also committed in
-``handoff/``, and the sign-off's rebuilt check holds them equal to the built ones.
+written, is ``build/eco/route/2_finish.odb`` (``build/route/12_finish.odb`` for release 1.0).
+``make handoff`` reads it and leaves it there. The list below is written by ``make handoff``. The
+text views are also committed in ``handoff/`` (release 1.0's in ``handoff/release-1.0/``), and
+each layout's sign-off holds them equal to the built ones.
 
 .. include:: ../handoff/pdcch_views.rst
 

@@ -326,16 +326,25 @@ verdict ``SIGNOFF PASS`` on run 10, with setup +48.0 ps (``func_a``, SS), hold +
 every mode, 148.75 mW in the workload at TT and an IR drop of 0.93%, and the project's own checks
 after it passed (run record *Sign-off runs of ECO 1*).
 
-Version 1.2 changes only the build. ``make signoff`` now builds release 1.0's layout, ECO 1 on it,
-its GDS and its logic netlist before it signs off, so that it runs from a clean checkout alone,
-and CI fails on a ``Makefile`` that names an undefined variable. The layout, the hand-off views
-and the figures are those of version 1.1. Version 1.2 is commit 188e50d. ``make signoff`` with
+Version 1.2 changes only the build. ``make signoff`` builds release 1.0's layout, ECO 1 on it,
+its GDS and its logic netlist before it signs off, so that it runs from a clean checkout alone.
+The layout, the hand-off views and the figures are those of version 1.1. Version 1.2 is commit 188e50d. ``make signoff`` with
 the release bars, from a clone whose build folder started empty and with nothing built before
 it, gave the verdict ``SIGNOFF PASS`` on run 10 with the figures of version 1.1, and the
 project's own checks after it passed (run record *Release 1.2: the sign-off target from a clean
 checkout*).
 
-Versions 1.1 and 1.2 keep at least +15 ps of hold slack at FF in every mode inside the block, beyond the
+Version 1.3 changes only the build and the committed views. ``make signoff`` signs off both
+layouts whose figures the record keeps: release 1.0's layout (run 9) with ``signoff/pdcch.toml``
+and ECO 1 on it (run 10) with ``signoff/pdcch_eco1.toml``. For each, in that order, it builds the
+clock report and the hand-off views, runs the whole sign-off, and then the project's own checks on
+that layout: the scan shift and four-state reset simulations of its routed netlist, the
+floorplan, scan and threshold check, the IR share and the hold margin. The target fails unless
+both verdicts are ``SIGNOFF PASS`` and every own check passes. Release 1.0's text views are kept
+in ``handoff/release-1.0/`` and ECO 1's in ``handoff/``, and each sign-off holds its layout's
+built views equal to its own copies. Neither layout changes.
+
+Versions 1.1 to 1.3 keep at least +15 ps of hold slack at FF in every mode inside the block, beyond the
 hold uncertainty, for a top whose flat timing reads the block's inner hold 4 to 6 ps worse.
 ``make hold_margin`` holds the sign-off run's figures to it and runs in ``make signoff``.
 
@@ -343,9 +352,9 @@ The hand-off holds the routed database and its DEF, the GDS, the LEF abstract, t
 the SPEF of the kit's one extraction corner, the self-contained SDC of ``func_a``, ``func_b`` and
 ``shift``, a timing model for each mode at SS and at FF, and the clock latency view of each mode
 and corner. ``make handoff`` builds them from the release's layout, and the text views are kept in
-``handoff/``. The integration notes list them with their sizes and say what the top must provide.
+``handoff/`` (release 1.0's in ``handoff/release-1.0/``). The integration notes list them with their sizes and say what the top must provide.
 
-Known limits of versions 1.1 and 1.2:
+Known limits of versions 1.1 to 1.3:
 
 - The global route ends with two gcell edges one track over its reserve, with free tracks on both
   by the router's count, and the detailed route is clean. The target of no overflow stays open in

@@ -12,15 +12,17 @@ def main():
     parser.add_argument("output")
     arguments = parser.parse_args()
 
-    # The writer's own stamp line, which carries its version, gives way to the project's.
+    # The writer's own stamp line, which carries its version, gives way to the project's. A view
+    # stamped in place before keeps one project stamp line.
+    stamp = STYLES[arguments.style].format(arguments.line)
     with open(arguments.source) as file:
         lines = file.read().split("\n")
     if not lines or not lines[0].strip():
         sys.exit(f"handoff stamp: {arguments.source} is empty")
     first = lines[0].strip()
-    if "generated-by:" in first and (first.startswith("#") or first.startswith("/*")):
+    if first == stamp or ("generated-by:" in first and (first.startswith("#") or first.startswith("/*"))):
         lines = lines[1:]
-    text = "\n".join([STYLES[arguments.style].format(arguments.line)] + lines)
+    text = "\n".join([stamp] + lines)
     with open(arguments.output, "w") as file:
         file.write(text)
 

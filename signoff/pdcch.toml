@@ -189,21 +189,21 @@ reason = "the function is called only by an assertion, and this branch is taken 
 # HAND-OFF VIEWS
 # The committed copies of make handoff's text views
 [[rebuilt]]
-committed = "handoff/pdcch_*.sdc"
+committed = "handoff/release-1.0/pdcch_*.sdc"
 built = "build/handoff/pdcch_*.sdc"
 
 [[rebuilt]]
-committed = "handoff/pdcch_*.lib"
+committed = "handoff/release-1.0/pdcch_*.lib"
 built = "build/handoff/pdcch_*.lib"
 
 [[rebuilt]]
-committed = "handoff/pdcch.lef"
+committed = "handoff/release-1.0/pdcch.lef"
 built = "build/handoff/pdcch.lef"
 
 [[rebuilt]]
-committed = "handoff/latency/*"
+committed = "handoff/release-1.0/latency/*"
 built = "build/handoff/latency/*"
 
 [[rebuilt]]
-committed = "handoff/pdcch_views.rst"
+committed = "handoff/release-1.0/pdcch_views.rst"
 built = "build/handoff/pdcch_views.rst"
