@@ -503,7 +503,10 @@ Known limits and open items
   whole sign-off run with the release bars. Release 1.1 is commit e7a68fb, ECO 1 on that layout
   (run 10), with the verdict ``SIGNOFF PASS`` of its whole sign-off run with the release bars.
   Release 1.2 is commit 188e50d, the same layout and views with a build whose ``make signoff``
-  runs from a clean checkout, with the same verdict (Specification, Releases).
+  runs from a clean checkout, with the same verdict. Release 1.3 is commit 534350d, the same
+  layout and views; its ``make signoff`` signs off both release 1.0's layout and ECO 1's, each
+  with the verdict ``SIGNOFF PASS`` and the project's own checks passed (Specification,
+  Releases).
 - The global route of run 9 ends with two gcell edges one track over its reserve, at the lower
   corner of the west path-LLR column and in the decoder channel east of it (``signoff/pending``).
   The detailed route has no violation, and the block's boundary is not affected.

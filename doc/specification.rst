@@ -342,7 +342,11 @@ that layout: the scan shift and four-state reset simulations of its routed netli
 floorplan, scan and threshold check, the IR share and the hold margin. The target fails unless
 both verdicts are ``SIGNOFF PASS`` and every own check passes. Release 1.0's text views are kept
 in ``handoff/release-1.0/`` and ECO 1's in ``handoff/``, and each sign-off holds its layout's
-built views equal to its own copies. Neither layout changes.
+built views equal to its own copies. Neither layout changes. Version 1.3 is commit 534350d.
+``make signoff`` with the release bars, from a clone whose build folder started empty, gave the
+verdict ``SIGNOFF PASS`` on both layouts, with the figures that the record keeps for each, and
+the project's own checks passed on both (run record *Release 1.3: both layouts signed off by make
+signoff*).
 
 Versions 1.1 to 1.3 keep at least +15 ps of hold slack at FF in every mode inside the block, beyond the
 hold uncertainty, for a top whose flat timing reads the block's inner hold 4 to 6 ps worse.

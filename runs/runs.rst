@@ -149,6 +149,9 @@ Each record is a page of its own in this folder, named here by its title.
 - Run 10 again: ``make signoff`` from a clean checkout, which builds the layout before it signs
   off, with the release bars, and the check that the ``Makefile`` names no undefined variable
   (*Release 1.2: the sign-off target from a clean checkout*).
+- Runs 9 and 10 again: ``make signoff`` signs off both layouts whose figures the record keeps,
+  each with its own committed hand-off views, with the release bars from a clean checkout
+  (*Release 1.3: both layouts signed off by make signoff*).
 
 The clock report's table of each routed layout from run 7 on is kept here as well (*Clock tree
 of run 7*, *Clock tree of run 8*, *Clock tree of run 9*, *Clock tree of run 10*). Each leaves out
